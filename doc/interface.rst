@@ -417,8 +417,13 @@ DMA can rely on.
   OPEN frame, so the DMA never sees a new group before the old group of that
   number is finished.
 - An aging close is offered once every frame that its lane judged before it
-  has left on ``dma_pld_``.
-- Descriptors leave in the order their groups closed.
+  has left on ``dma_pld_``. The builder may hold it longer, until every frame
+  paired with a verdict before it, in any lane, has left.
+- Descriptors of one lane leave in the order their groups closed in that
+  lane. Between lanes the order is free, so a DMA matches a descriptor to its
+  group by group number and first handle.
+- A close caused by a record (``close_prev``) may be offered after the first
+  beats of that record's own frame, except when that frame is OPEN.
 
 Staging ring
 ~~~~~~~~~~~~
