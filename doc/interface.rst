@@ -468,7 +468,8 @@ OKAY. Unlisted addresses read as zero and ignore writes.
      - ``CAP_BYTES``
      - RW
      - 65425
-     - [15:0] group payload cap; a write above 65425 stores 65425
+     - [15:0] group payload cap; a written field value above 65425 stores
+       65425
    * - 0x010
      - ``CAP_SEGS``
      - RW
@@ -511,10 +512,12 @@ a mix of old and new values.
 
 The counters count in ``core_clk``, are 32 bits wide and wrap. A write to
 ``SNAPSHOT`` captures all eight in the same ``core_clk`` cycle and returns
-them in one handshake; ``SNAP_BUSY`` reads 1 until they arrive, and the
-counter registers keep the previous snapshot until then. An event in the
-capture cycle is in the next snapshot. A write to ``SNAPSHOT`` while one is
-running is ignored.
+them in one handshake; ``SNAP_BUSY`` reads 1 until the handshake has
+returned to idle, a few cycles after the counters arrive, and the counter
+registers keep the previous snapshot until then (0 before the first). Event
+pulses are registered before they count, so an event in the capture cycle or
+the cycle before it is in the next snapshot. A write to ``SNAPSHOT`` while
+``SNAP_BUSY`` is 1 is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -640,10 +643,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
      - 32 bits, 0x0A3C5001
    * - ``BIST_RUN``
      - 0100
-     - 1 bit; Update-DR sets the run request to the value shifted in
+     - 1 bit; Update-DR sets the run request to the value shifted in, and
+       Capture-DR reads it back; Test-Logic-Reset clears it
    * - ``BIST_STATUS``
      - 0101
-     - 10 bits, captured in Capture-DR: [4:0] done, [9:5] fail
+     - 10 bits, captured in Capture-DR: [4:0] done, [9:5] fail (a fail bit
+       reads 0 while its done bit is 0)
    * - ``BYPASS``
      - 1111, and every other code
      - 1 bit
