@@ -1,0 +1,384 @@
+Mirid-RSC floorplan
+===================
+
+Mirid-RSC is laid out as a strip eight times longer than it is tall, with the
+receive packet buffer along its south edge and the DMA engine along its north
+edge. Two copies of the lane partition ``rsc_lane`` are stacked at each end,
+and the shared logic and the staging buffer fill the center. Every lane faces
+its pins towards the center, so the four lane links are short. The long wires
+of the design are the ones that cross the staging macros between the core and
+the link blocks.
+
+.. image:: ../runs/img/mirid_rsc_place.png
+
+The scripts are in ``flow/``. ``flow/common.tcl`` reads the kit, the macro
+views and the wire estimates, and each level keeps its settings, floorplan,
+pins, power grid, placement and grid analysis in ``flow/rsc_lane/`` and
+``flow/mirid_rsc/``. Every object is found by query, so the scripts follow the
+netlist as long as the instance names of the specification stay. The figures
+below come from the first synthesis of the full RTL. Those that rest on the
+macros' typical views or on the lane's abstract are estimates.
+
+Lane partition
+--------------
+
+Size
+~~~~
+
+The lane is sized so that cells, taps and register files fill 54% of its
+core at the start of placement, which is how sign-off counts utilization.
+The start of placement comes after the scan swap, so the flops count at the
+size of their scan twins (``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``).
+
+====================  =======  ========
+item                  count    um2
+====================  =======  ========
+logic cells           7,771    745
+flops, as scan flops  4,144    1,511
+taps and end caps     1,764    51
+register files        9        2,528
+total                          4,835
+core at 54.3%                  8,907
+====================  =======  ========
+
+The height is set by the top (see Outline below). With a core of 154 rows
+(41.58 um) and one row of margin at each long edge, the lane is 214.65 x
+42.12 um, and its core is 214.22 x 41.58 um. A lower lane would make the row
+of register files too hard to cross (see Routing across the files), and a
+taller one would stretch the whole strip at 8:1.
+
+Register files
+~~~~~~~~~~~~~~
+
+The nine ``fakeregfile_128x64`` (8.36 x 33.6 um, every pin on the west edge
+on M4) stand in one row at the lane's outer end, flush with the south edge of
+the core. They alternate MY and R0, so that each pair faces its pins into one
+channel and the last file faces the logic to the east. A file sits at a
+multiple of the M4 pitch (0.048 um) in y, or its pins miss the tracks.
+
+========  ========================  ===========  ======
+position  instance                  orientation  x (um)
+========  ========================  ===========  ======
+1         ``g_context[3]``          MY           0.22
+2         ``g_key[0]``              R0           19.39
+3         ``g_key[1]``              MY           27.76
+4         ``g_key[2]``              R0           46.93
+5         ``g_key[3]``              MY           55.30
+6         ``g_key[4]``              R0           74.47
+7         ``g_context[0]``          MY           82.84
+8         ``g_context[1]``          R0           102.01
+9         ``g_context[2]``          MY           110.38
+========  ========================  ===========  ======
+
+The context word has 185 bits, so context file 3 holds only spare bits that
+are written as zero and carries BIST traffic alone. It goes to the far end.
+The other three context files sit next to the merger, whose wires to them are
+the widest in the lane, and the key store sits between.
+
+Each channel between facing files is 10.8 um wide. Rows keep a halo of
+1.08 um from every file, which leaves 8.64 um of rows. The files need about
+50 ps of hold at every corner, which takes about five ``BUFx2`` at each
+input. A file has 80 driven inputs (64 write data bits, two 7-bit addresses
+and two enables, with the write mask tied high), so a file needs up to 400
+buffers or 29 um2. A soft blockage 2.16 um wide beside each pin edge (73 um2 a
+file) keeps global placement out of that strip, while the legalizer and the
+later repairs may still use it.
+
+Routing across the files
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The files block M1 to M4, and M5 runs north-south, so only M6 crosses the row
+over the files, and M2, M4 and M6 cross in the strip above it. Every signal
+of a file that is not served from its own channel crosses all the files
+between that channel and the logic, which is about 900 signals at the east
+end of the row. Three measures make this routable.
+
+- The strip above the files has no rows but the top three, so that M2 there
+  is free of rails and cells (7.2 um, about 460 tracks on M2, M4 and M6). The
+  three rows stay because a DEF reader, sign-off among them, takes the
+  bounding box of the rows as the core.
+- M6 power straps are sparse (see Power grid), which leaves about 450 of the
+  525 M6 tracks over a file to signals.
+- Context file 3 stands at the far end, and the lane is 42.12 um tall.
+
+With the lane 40.23 um tall and the files in their plain order, 8% of the lane
+asked the first global route for more tracks than routing can fill, up to
+138% at the east end of the row. With the three measures no gcell edge is left
+without free tracks.
+
+Pins
+~~~~
+
+Every pin stands on the east edge of the R0 cell, which faces the center in
+every copy because the east lanes are placed MY. Each interface gets its own
+stretch of the edge, in proportion to its pin count, and the pins use M4 and
+M6 at one track apart. The 41.1 um of edge hold 857 M4 and 642 M6 tracks, so
+the 708 pins fill less than half of them.
+
+=========  ===========================================  ====  ===========
+group      ports                                        pins  y (um)
+=========  ===========================================  ====  ===========
+test       ``scan_*``, ``test_mode``, ``bist_*``         13    0.5 to 1.3
+config     ``cfg_*``                                     49    1.3 to 4.1
+verdict    ``vrd_*``                                     162   4.1 to 13.5
+clock      ``core_clk``, ``lane_rst_n``                  2     13.5 to 13.6
+record     ``meta_*``                                    482   13.6 to 41.6
+=========  ===========================================  ====  ===========
+
+The record takes the north two thirds of every lane. In the west pair the
+record pins of lane 1 then lie just south of the channel between the lanes
+and those of lane 0 near the north edge, so the two record registers of the
+link block spread over its full height.
+
+Power grid
+~~~~~~~~~~
+
+The lane has its own grid on M1 to M6, and its supply pins are the M6 straps,
+on which the top's M7 lands.
+
+=====  ===========================  =========  ==========
+layer  use                          width um   pitch um
+=====  ===========================  =========  ==========
+M1     rails                        0.018      0.54
+M2     rails                        0.018      0.54
+M5     straps                       0.12       2.16
+M5     straps over each file        0.12       1.08
+M6     straps and supply pins       0.288      5.4
+=====  ===========================  =========  ==========
+
+The pitch is that of a VDD and VSS pair. The dense M5 over the files takes
+their current off their M4 pins.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The height comes from two lanes and the channel between them, and the width
+is eight times the height. With the lanes at 42.12 um and a channel of 10.8
+um, the core needs 352 rows (95.04 um), and a margin of 1.35 um makes the die
+97.74 um tall and 781.92 um long. The center between the lanes' inner edges,
+less a channel of 10.8 um on each side, is 328.6 um.
+
+The lane height follows from this chain. At a fixed lane area, a lower lane
+is longer, and the lanes then take more of the strip. At 40.23 um the core
+between the staging pairs would have been 56 um wide, less than the builder
+and the walker need, as well as the files being hard to cross. At 42.12 um it
+is 106 um.
+
+=======================  ================  ==========
+block                    x (um)            width um
+=======================  ================  ==========
+lanes 0 and 1            1.19 to 215.84    214.65
+channel                  215.84 to 226.64  10.8
+west link block          226.64 to 251.48  24.84
+staging pair 0           251.48 to 294.60  43.13
+staging pair 1           294.68 to 337.75  43.07
+core                     337.75 to 444.15  106.40
+staging pair 2           444.15 to 487.28  43.13
+staging pair 3           487.30 to 530.42  43.13
+east link block          530.42 to 555.28  24.86
+channel                  555.28 to 566.08  10.8
+lanes 2 and 3            566.08 to 780.73  214.65
+=======================  ================  ==========
+
+Lanes 0 and 2 stand at y = 54.14 um and lanes 1 and 3 at y = 1.54 um, which
+leaves 10.49 um between each stacked pair. Their y positions are multiples of
+0.192 um, so that their pins on M4 and M6 meet the top's tracks.
+
+The link blocks are sized for the two link registers of their lanes (about
+2,500 flops, 1,300 um2 of cells) at about 55%. The channels beside them hold rows,
+so the link logic can spread into them.
+
+Staging macros
+~~~~~~~~~~~~~~
+
+The eight ``fakeram_256x128`` (16.72 x 84 um) are full-height walls. Pair k
+holds beat bits [128k+127:128k] of both banks, bank 0 to the west in MY and
+bank 1 to the east in R0, so both face their pins into the 9.69 um channel
+between them. The channel holds the read register and mux of the slice, the
+BIST compare of its two macros and the hold buffers at 276 inputs. The macros
+stand in the middle of the core's height, which leaves 5.5 um above and
+below. Those strips have no rows, so they carry only wires (see Crossing).
+Repeaters for the crossing therefore stand in the pair channels and in the
+link blocks and the core.
+
+Pins
+~~~~
+
+===========================================================================================  =====  ======  ==============
+ports                                                                                        edge   layers  x or y (um)
+===========================================================================================  =====  ======  ==============
+``rx_tdata[255:0]``, ``rx_tkeep[31:0]``                                                      south  M5, M7  337.8 to 385.6
+``core_clk``, ``core_rst_n``, ``rx_tlast``, ``rx_tvalid``, ``rx_tready``                     south  M5, M7  385.6 to 396.3
+``rx_tdata[511:256]``, ``rx_tkeep[63:32]``                                                   south  M5, M7  396.3 to 444.2
+``dma_pld_tdata[255:0]``, ``dma_pld_tkeep[31:0]``                                            north  M5, M7  337.8 to 375.0
+``dma_dsc_*``, ``dma_pld_tuser``, ``dma_pld_tlast``, ``dma_pld_tvalid``, ``dma_pld_tready``  north  M5, M7  375.0 to 406.9
+``dma_pld_tdata[511:256]``, ``dma_pld_tkeep[63:32]``                                         north  M5, M7  406.9 to 444.2
+``ahb_*``, ``fab_clk``, ``fab_rst_n``, TAP, ``scan_*``, ``test_mode``                        west   M4, M6  44.2 to 53.6
+===========================================================================================  =====  ======  ==============
+
+The low half of the beat goes to pairs 0 and 1 and the high half to pairs 2
+and 3, so each half of the receive and payload buses stands on the side of its
+pairs. The west pins stand in the channel between lanes 0 and 1, whose wires
+lead to the control block and the TAP in the west link block.
+
+Crossing
+~~~~~~~~
+
+Over the core-side macro of pair 1 (bank 1 of slice 1) everything between the
+core and the west link block crosses, and the same holds for pair 2 on the
+east side. The list below is for the west side, from the RTL.
+
+===========================================================  ========================  =====
+signals                                                      from, to                  bits
+===========================================================  ========================  =====
+``west_half_data``, ``west_half_valid``, ``west_half_lane``  distributor to link       242
+``west_lane_ready``                                          link to distributor       2
+``west_vrd_data``, ``west_vrd_valid``, ``west_vrd_lane``     link to builder           162
+``west_vrd_credit``                                          builder to link           2
+``ring_wr_data[255:0]``                                      walker to slices 0 and 1  256
+read words of slices 0 and 1                                 slices to builder         256
+bank rows, enables and writes, read bank, read gate enable   staging to slices         22
+BIST control, address and data, mismatch of four macros      staging BIST              16
+``scan_in[15:8]``, ``scan_out[15:8]``                        west edge to lanes 2, 3   16
+``scan_en``, ``test_mode``                                   west edge to the east     2
+top chains, out and back along their bands                   scan flops                14
+``cfg_valid``, ``cfg_addr``, ``cfg_data``                    control to east link      19
+counter events                                               core to control           8
+BIST run, done and fail                                      BIST control, lanes 2, 3  7
+lane reset copies                                            reset synchronizer        3
+total                                                                                  1,027
+===========================================================  ========================  =====
+
+The cut over the middle of that macro offers 1,312 M6 tracks, less 96 under
+the sparse M6 straps, and 381 M2, 286 M4 and 202 M6 tracks in the strips above
+and below. The first global route of the placed top (``flow/mirid_rsc/crossing.tcl``)
+counts the nets whose guides pass the cut.
+
+=====  ==========  ======  ============  ======
+layer  over macro  tracks  beside macro  tracks
+=====  ==========  ======  ============  ======
+M2     0           0       288           381
+M4     0           0       232           286
+M6     508         1,216   153           202
+=====  ==========  ======  ============  ======
+
+That is 1,098 nets at the west cut and 1,228 at the east cut. Placement puts
+part of the builder's payload path and its output registers beside the
+pairs, so some read data crosses twice, once as the staging read word and
+once as a builder net or a ``dma_pld_tdata`` port net. The global route ends
+with 250 gcell edges above the adjusted capacity and none without free
+tracks, so the crossing fits.
+
+Power grid
+~~~~~~~~~~
+
+The supply comes only from bumps in a 50 um staggered array, VDD and VSS
+alternating, which gives two rows along the strip at y = 23.87 and 73.87 um,
+15 bumps a row and 15 a rail. The south row starts at x = 28.46 um and the
+north row 25 um further east (``flow/mirid_rsc/bumps.tcl``).
+
+=====  ========================================  ========  ========
+layer  use                                       width um  pitch um
+=====  ========================================  ========  ========
+M1     rails                                     0.018     0.54
+M2     rails                                     0.018     0.54
+M5     straps in the center                      0.12      2.16
+M5     straps over each staging macro            0.12      1.08
+M6     sparse straps                             0.288     10.8
+M7     straps into the lanes and the center      0.544     5.4
+M8     straps along the strip                    1.6       5.2
+M9     straps under the bumps                    1.6       5.2
+=====  ========================================  ========  ========
+
+M8 and M9 carry only power and cover 62% of their layer, because their sheet
+resistance is about that of the thin layers. M6 is sparse over the whole top,
+since it carries the crossing over the staging area. The center's cells draw
+too little current for the longer M5 runs to matter. Vias between M6 and M7,
+and M7 and M8, have a cut pitch of 0.078 um, and those between M8 and M9 of
+0.114 um, to keep the via arrays inside the V6 to V8 spacing.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% static drop on each rail at 1.25 times the peak power. Drop is
+linear in current, so this is 2.4% at the peak, which is what sign-off
+simulates. The two levels add, so the top gets 2.0% (bumps to lane pins and
+top cells) and each lane 0.4% (its pins to its cells). Sign-off judges the
+drop at the typical corner, so the budgets are 14.0 mV for the top and
+2.8 mV for a lane of the 0.70 V supply.
+
+The estimate takes 3 mW for each register file and 6 mW for each staging
+macro (156 mW in all), 10.5 mW of logic in each lane and 7 mW in the top,
+205 mW in all. Cells take the logic power by area, after a quick placement
+on the floorplan. The top is fed at each bump over the M9 straps under its
+16 um pad, and the lane over its M6 pins every micron, as the top feeds it.
+
+=====  ====  ======  =========  ======  ======
+level  net   budget  drop       share   worst
+=====  ====  ======  =========  ======  ======
+lane   VDD   0.4%    1.0 mV     0.15%   files
+lane   VSS   0.4%    0.8 mV     0.12%   files
+top    VDD   2.0%    9.9 mV     1.42%   lane 0
+top    VSS   2.0%    9.5 mV     1.36%   lane 3
+=====  ====  ======  =========  ======  ======
+
+The grid is sized from this check. With M6 at 10.8 um in the lane the files
+dropped 0.47%, which set the lane's M6 pitch at 5.4 um. ``flow/mirid_rsc/ir.tcl``
+also writes the feed points under the bumps for sign-off's ``power.sources``
+(``ir/sources.toml`` in the build folder).
+
+Placement
+---------
+
+Both levels are placed at the slow corner with 5% OCV and the 1.0 GHz clock
+of their flow constraints: timing-driven global placement, electrical repair
+and detailed placement, with a database after global placement and after
+detailed placement.
+
+=========  =============  ======  ===================  ===========
+level      utilization    cells   WNS ps               TNS ps
+=========  =============  ======  ===================  ===========
+rsc_lane   54.3%, 55.6%   13,842  +34.6                0
+mirid_rsc  76.4%, 79.1%   64,953  -57.9 (test -269.4)  -19,705
+=========  =============  ======  ===================  ===========
+
+Utilization is given at the start and at the end of placement, and the top's
+counts the lanes and staging macros. Cells leave out taps and macros. At the
+top, timing-driven placement adds about 20,000 buffers, half of them in the
+core on the walker's and builder's wide buses. The placement scripts report
+the test ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) as a
+path group of their own, because the flow constraints time them at the
+functional period while sign-off times them in shift mode at 10 ns.
+
+The lane's worst paths end in the aging scanner's index and the merger's
+write-back context.
+
+At the top, 19 functional endpoints miss, and the worst is -57.9 ps.
+
+- ``u_walker.u_payload.partial`` to ``payload_sum`` (-57.9 ps): four
+  full-adder levels of the carry-save tree and the 16-bit end-around carry in
+  one cycle.
+- ``rx_tvalid`` to ``u_walker.ready`` (-30 ps): three full adders after the
+  port's 400 ps of input delay.
+- ``u_link_east.cfg_*`` (-29 ps): the configuration bus from the control
+  block in the west link block reaches the east link block, 300 um away, in
+  one cycle.
+- ``u_walker.final_header_sum`` and ``u_walker.u_summary.result`` (-24 to
+  -11 ps).
+
+The test group's worst path runs from ``scan_en`` on the west edge to
+``u_lane2``, 560 um away, which the lane needs by 510 ps for its own scan
+enable tree. The scan enable tree of the east link block and the east lanes'
+``scan_out`` miss by up to 111 ps for the same reason.
+
+Running it
+----------
+
+``make rsc_lane-place`` and ``make mirid_rsc-place`` run synthesis,
+floorplan, scan swap, placement and scan stitch. ``flow/rsc_lane/ir.tcl`` and
+``flow/mirid_rsc/ir.tcl`` give the grid estimates, ``flow/mirid_rsc/crossing.tcl``
+the crossing at the first global route, and ``flow/lib/picture.tcl`` the
+pictures in ``runs/img/``.
