@@ -274,7 +274,10 @@ A free-running 16-bit tick counter in each lane advances every 64 cycles of
 old, with ``CTRL.AGE_EN`` set, is closed with cause AGING and a verdict with
 ``no_record`` set. The scanner visits every open slot at least once every
 256 cycles while the lane is busy, so a group closes at most 320 cycles
-after its timeout. When a record for a slot arrives in the same cycles as the
+after its timeout, provided the lane's verdicts are being taken. Ages are
+kept modulo 65,536 ticks and count while ``AGE_EN`` is 0, so a group that
+has waited longer than that when aging is switched on may close up to one
+wrap late. When a record for a slot arrives in the same cycles as the
 scanner's decision on that slot, the record wins: the aging close is
 dropped, and the record is judged against the group as it stands.
 
@@ -725,6 +728,13 @@ every two cycles:
    record (from the port register when the queue is empty, else from the
    queue head);
 4. the link block's credit register, which its send decision reads directly.
+
+The verdict link has its own loop: the lane's verdict output register
+drives ``vrd_valid``, the link block registers it, frees the entry later and
+returns ``vrd_credit`` from a register, which the lane registers and may
+spend in the same cycle. With ``LANE_VRD_CREDITS`` of 4, the link sustains
+one verdict every two cycles as long as a credit returns within eight
+cycles of its verdict.
 
 A record reaches its verdict on ``vrd_valid`` at most 8 cycles after
 ``meta_valid``, when the lane is not busy with an earlier record.
