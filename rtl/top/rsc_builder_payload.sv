@@ -238,10 +238,18 @@ module rsc_builder_payload
     .gclk(out_clk)
   );
 
+  // tlast is reset so that no control output is unknown after reset
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      dma_pld_tlast <= 1'b0;
+    end else if (out_load) begin
+      dma_pld_tlast <= candidate.info.last;
+    end
+  end
+
   always_ff @(posedge out_clk) begin
     dma_pld_tdata <= candidate.data;
     dma_pld_tkeep <= candidate_keep;
-    dma_pld_tlast <= candidate.info.last;
     dma_pld_tuser <= candidate.info.user;
     out_dsc_tail <= candidate.info.dsc_tail;
     out_merge_first <= candidate.info.first

@@ -166,8 +166,16 @@ module rsc_dsc_stream
       dma_dsc_tdata <= {head.ack, head.window, head.csum, head.total_len, head.seg_count,
                         11'b0, head.first_handle, head.cause, head.group};
     end
-    dma_dsc_tlast <= second_beat;
     out_aging <= head.cause == CAUSE_AGING;
+  end
+
+  // tlast is reset so that no control output is unknown after reset
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      dma_dsc_tlast <= 1'b0;
+    end else if (load_first || load_second) begin
+      dma_dsc_tlast <= second_beat;
+    end
   end
 
   // Descriptors sent
