@@ -11,9 +11,6 @@ rtl/lane/rsc_aging.sv
 rtl/lane/rsc_merger.sv
 rtl/lane/rsc_verdict_out.sv
 rtl/lane/rsc_lane.sv
-rtl/top/rsc_csum_layer.sv
-rtl/top/rsc_csum_tree.sv
-rtl/top/rsc_csum_add.sv
 rtl/top/rsc_walker_header.sv
 rtl/top/rsc_walker_payload.sv
 rtl/top/rsc_walker_summary.sv
