@@ -143,6 +143,9 @@ module mirid_rsc
   logic cfg_valid;
   logic [1:0] cfg_addr;
   logic [15:0] cfg_data;
+  logic east_cfg_valid;
+  logic [1:0] east_cfg_addr;
+  logic [15:0] east_cfg_data;
 
   // Control crossings
   logic cfg_req;
@@ -311,6 +314,20 @@ module mirid_rsc
     .cfg_cap_segs(west_cap_segs)
   );
 
+  // The bus crosses the core and the east staging pair, about 300 um, so it takes one register on the way.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      east_cfg_valid <= 1'b0;
+    end else begin
+      east_cfg_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    east_cfg_addr <= cfg_addr;
+    east_cfg_data <= cfg_data;
+  end
+
   rsc_link u_link_east (
     .core_clk(core_clk),
     .rst_n(core_rst_sync_n),
@@ -335,9 +352,9 @@ module mirid_rsc
     .vrd_lane(east_vrd_lane),
     .vrd_data(east_vrd_data),
     .vrd_credit(east_vrd_credit),
-    .cfg_valid(cfg_valid),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data),
+    .cfg_valid(east_cfg_valid),
+    .cfg_addr(east_cfg_addr),
+    .cfg_data(east_cfg_data),
     .cfg_merge_en(east_merge_en),
     .cfg_age_en(east_age_en),
     .cfg_timeout(east_timeout),
