@@ -1,0 +1,3 @@
+# Netlist of a saved layout, for equivalence
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
