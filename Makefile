@@ -1,0 +1,243 @@
+# Mirid-RSC build: synthesis, layout, equivalence and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD := build
+LEVELS := rsc_lane mirid_rsc
+STAGES := floorplan place cts route final
+
+# Kit: slow corner of every Vt for synthesis, macros last
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Scan flops are swapped in after the floorplan, and DFFHQx4 and DFFLQx4 have
+# no scan twin. Clock gates other than ICGx1 are left to the clock tree.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# Lane partition
+rsc_lane.files := rtl/lane/files.f
+rsc_lane.blackboxes :=
+rsc_lane.parameters := $(if $(META_DEPTH),META_DEPTH=$(META_DEPTH))
+rsc_lane.clocks := core_clk
+rsc_lane.scan_clocks := core_clk
+rsc_lane.scan_chains := $(foreach c,0 1 2 3,{core_clk scan_in[$(c)] scan_out[$(c)]})
+rsc_lane.scan_block_chains :=
+
+# Top, with the lane as a black box
+mirid_rsc.files := rtl/files.f
+mirid_rsc.blackboxes := rsc_lane
+mirid_rsc.parameters :=
+mirid_rsc.clocks := core_clk fab_clk tck
+mirid_rsc.scan_clocks := core_clk fab_clk
+mirid_rsc.scan_chains := $(foreach c,16 17 18 19 20 21 22,{core_clk scan_in[$(c)] scan_out[$(c)]}) {fab_clk scan_in[23] scan_out[23]}
+mirid_rsc.scan_block_chains := $(shell for l in 0 1 2 3; do for c in 0 1 2 3; do \
+  echo "{u_lane$$l scan_in[$$c] scan_out[$$c] scan_in[$$((4 * l + c))] scan_out[$$((4 * l + c))]}"; done; done)
+mirid_rsc.views := $(BUILD)/rsc_lane/views/rsc_lane.lef $(BUILD)/rsc_lane/views/rsc_lane_slow.lib
+
+# Functional mode for equivalence: scan held off and the scan outputs left out
+EQUIV_HOLD := scan_en=0
+EQUIV_SCAN_PORTS := scan_out
+
+.PHONY: all lint test ci signoff sizing FORCE
+all: $(foreach level,$(LEVELS),$(level)-place)
+
+# Stage keys: a hash of what the stage reads, rewritten only when it changes,
+# so that a fresh checkout with an old build/ redoes nothing
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+rtl_files = $$(sed -e 's:/[/].*::' -e 's/\#.*//' $($(1).files))
+flow_sdcs = constraints/$(1)/flow.sdc $(shell sed -n 's:^ *source *\(constraints/[^ ]*\).*:\1:p' constraints/$(1)/flow.sdc 2>/dev/null)
+
+# Synthesis
+$(BUILD)/%/synth.key: FORCE
+	$(call write_key,$(SYNTH_SCRIPT) $(call flow_sdcs,$*) $($*.files) $(call rtl_files,$*) $(SLOW_LIBS) $(MACRO_LIBS),\
+	  $(SYNTH_VERSION) $($*.parameters) $($*.blackboxes) $(DONT_USE) $(CLOCK_GATE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	@mkdir -p $(@D)/logs
+	@echo "synthesis of $*"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$* SYNTH_OUT=$(@D)/synth SYNTH_FILE_LIST=$($*.files) SYNTH_SDC=constraints/$*/flow.sdc \
+	SYNTH_PARAMETERS="$($*.parameters)" SYNTH_BLACKBOXES="$($*.blackboxes)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_CMD) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }; \
+	echo "synthesis of $*: $$(( $$(date +%s) - start )) s" | tee $(@D)/synth/reports/time.txt
+	@$(SYNTH_REF_CMD) --top $* $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  $(addprefix -G ,$($*.parameters)) $(addprefix --blackbox ,$($*.blackboxes)) \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)) -o $(@D)/synth/reference_scan.v \
+	  --findings $(@D)/synth/reports/reference_scan_findings.txt \
+	  $(call rtl_files,$*) > $(@D)/logs/reference_scan.log 2>&1
+	cp $(@D)/synth/$*.v $@
+	@cat $(@D)/synth/reports/vt_mix.txt
+	@grep -v '^#' $(@D)/synth/reports/results.txt
+
+# Layout stages: flow/LEVEL/STAGE.tcl reads the previous stage's output and
+# writes its own. The scan flops are swapped into the saved floorplan, and the
+# chains stitched into the saved placement.
+rsc_lane.stages := $(STAGES) ir abstract
+mirid_rsc.stages := $(STAGES) ir crossing
+floorplan.previous := synth.v
+place.previous := floorplan.odb
+cts.previous := place.odb
+route.previous := cts.odb
+final.previous := route.odb
+ir.previous := floorplan.odb
+ir.output := ir/VDD.voltage.csv
+crossing.previous := place.odb
+crossing.output := reports/crossing.rpt
+abstract.previous := place.odb
+abstract.output := views/LEVEL.lef
+floorplan.scan := flow/scan_swap.tcl
+place.scan := flow/scan_stitch.tcl
+
+# The top's layout reads the lane's abstract and slow timing view
+mirid_rsc.floorplan.inputs := $(mirid_rsc.views)
+$(BUILD)/rsc_lane/views/rsc_lane_slow.lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;
+
+stage_output = $(BUILD)/$(1)/$(subst LEVEL,$(1),$(or $($(2).output),$(2).odb))
+stage_scripts = $(filter-out $(foreach stage,$($(1).stages),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl)) \
+  $(wildcard flow/common.tcl flow/lib/*.tcl flow/$(2)*.tcl) $(if $(filter floorplan,$(2)),$(wildcard flow/pdn*.tcl)) \
+  flow/$(1)/$(2).tcl $($(2).scan)
+
+define layout_stage
+$(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$($(2).previous) $($(1).$(2).inputs) FORCE
+	$$(call write_key,$$(call stage_scripts,$(1),$(2)) $$(call flow_sdcs,$(1)) $(BUILD)/$(1)/$($(2).previous) $($(1).$(2).inputs),$(PNR_VERSION))
+
+$(call stage_output,$(1),$(2)): $(BUILD)/$(1)/$(2).key
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) of $(1)"
+	@start=$$$$(date +%s); \
+	$($(1)_stage_env) $(PNR_CMD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	test -f $$@ || { echo "flow/$(1)/$(2).tcl wrote no $$@"; exit 1; }; \
+	$(if $($(2).scan),$($(1)_stage_env) SCAN_DB=$$@ $(PNR_CMD) $($(2).scan) > $(BUILD)/$(1)/logs/$(2)_scan.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2)_scan.log; exit 1; };) \
+	echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s"
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call stage_output,$(1),$(2))
+endef
+
+.PHONY: rsc_lane-views
+rsc_lane-views: rsc_lane-abstract
+
+# Environment of the layout scripts
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/flow.sdc THREADS=$(THREADS) \
+  SCAN_CLOCKS="$($(1).scan_clocks)" SCAN_CHAINS="$($(1).scan_chains)" \
+  SCAN_BLOCK_CHAINS="$($(1).scan_block_chains)" SCAN_CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
+  SCAN_VIEWS="$($(1).views)"
+
+$(foreach level,$(LEVELS),$(eval $(level)_stage_env := $(call stage_env,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$($(level).stages),$(eval $(call layout_stage,$(level),$(stage)))))
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth)
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
+
+# Placed level against its constraints, macros and supplies
+%-place-check: $(BUILD)/%/place.odb
+	@CHECK_LEFS="$(LEFS) $(filter %.lef,$($*.views))" CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(filter %.lib,$($*.views))" \
+	CHECK_DB=$< CHECK_SDC=constraints/$*/flow.sdc \
+	$(PNR_CMD) $(PNR_CHECK_SCRIPT) > $(BUILD)/$*/logs/place_check.log 2>&1 || { tail -20 $(BUILD)/$*/logs/place_check.log; exit 1; }
+	@if grep -E '$(PNR_CHECK_FAIL)' $(BUILD)/$*/logs/place_check.log; then \
+	  echo "placed $* fails its checks ($(BUILD)/$*/logs/place_check.log)"; exit 1; fi
+	@grep -E '^Macros checked|^Unconnected supply' $(BUILD)/$*/logs/place_check.log
+	@echo "placed $* passes its checks"
+
+# Placed level against its floorplan and scan targets
+%-floorplan-check: $(BUILD)/%/place.odb
+	LEVEL=$* openroad -no_init -exit tests/floorplan/check.tcl
+
+# Equivalence with the RTL
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_CMD) $(PNR_NETLIST_SCRIPT) > $(BUILD)/$*/logs/place_netlist.log 2>&1
+
+%-eq-synth: $(BUILD)/%/synth.v
+	EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_CLOCKS="$($*.clocks)" THREADS=$(THREADS) \
+	$(EQUIV_CMD) $(BUILD)/$*/eq_synth $* $(BUILD)/$*/synth/reference.v \
+	  $(BUILD)/$*/synth/reports/reference_findings.txt $< $(BUILD)/$*/synth/hints
+
+%-eq-place: $(BUILD)/%/place.v
+	EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_CLOCKS="$($*.clocks)" THREADS=$(THREADS) \
+	EQUIV_CONSTANTS="$(EQUIV_HOLD)" EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_PORTS)" \
+	$(EQUIV_CMD) $(BUILD)/$*/eq_place $* $(BUILD)/$*/synth/reference_scan.v \
+	  $(BUILD)/$*/synth/reports/reference_scan_findings.txt $< $(BUILD)/$*/synth/hints
+
+# Lane sizing: the lane at each metadata queue depth
+SIZING_DEPTHS := 2 3 4
+sizing:
+	@for depth in $(SIZING_DEPTHS); do \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/sizing/depth$$depth META_DEPTH=$$depth rsc_lane-synth || exit 1; \
+	done
+	@for depth in $(SIZING_DEPTHS); do \
+	  echo "META_DEPTH $$depth: $$(grep -E '^(cells|area|registers)' $(BUILD)/sizing/depth$$depth/rsc_lane/synth/reports/results.txt | tr '\n' ' ')"; \
+	done
+
+# Sign-off
+%-bench: FORCE
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*-bench
+
+rsc_lane-early: $(BUILD)/rsc_lane/place.odb
+	signoff run signoff/rsc_lane.toml --early $(BUILD)/rsc_lane/place.def --out $(BUILD)/signoff/rsc_lane-early
+
+mirid_rsc-early: $(BUILD)/mirid_rsc/synth.v $(mirid_rsc.views)
+	signoff run signoff/mirid_rsc.toml --early $< --out $(BUILD)/signoff/mirid_rsc-early
+
+# Whole sign-off of every level from its final layout, the lane first
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(THREADS) --out $(BUILD)/signoff/$(level) &&) true
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-floorplan-check &&) true
+
+# Lint: the kit's cell models are read for the clock gate, and their own
+# warnings are waived in a generated control file
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_FLAGS := --lint-only -Wall -Wno-SPECIFYIGN --timescale-override 1ns/1ps
+rsc_lane.models := models/fakeregfile_128x64.sv
+mirid_rsc.models := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
+
+$(BUILD)/lint/kit_cells.vlt:
+	@mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "%s"\n' $(CELL_MODELS) > $@
+
+lint: $(BUILD)/lint/kit_cells.vlt
+	$(foreach level,$(LEVELS),verilator $(LINT_FLAGS) --top-module $(level) $< -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
+	$(foreach level,$(LEVELS),$(SIM_ELAB_CMD) --top $(level) -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
+
+# Continuous integration: each step runs, and the count closes the log
+CI_STEPS := rsc_lane-bench mirid_rsc-bench rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
+  rsc_lane-early mirid_rsc-early rsc_lane-floorplan-check
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "CI $$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	took=$$(( $$(date +%s) - begin )); echo "CI took $$((took / 60)) min $$((took % 60)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
