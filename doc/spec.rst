@@ -283,8 +283,16 @@ swapped for a scan flop after the floorplan and stitched by location after
 the first global placement, four chains a lane and eight at the top (seven
 on ``core_clk``, one on ``fab_clk``). Chains stay in one clock, so no chain
 needs a lockup latch between domains, and no chain ends on a synchronizer's
-first stage. ``scan_en`` and ``test_mode`` open every clock gate through its
-test enable.
+first stage. The lanes' reset copies are cleared by the asynchronously
+asserted core reset, so they belong to the reset distribution and stay off
+the chains with the synchronizers and the TAP.
+
+``scan_en`` and ``test_mode`` open every clock gate written in the RTL through
+its test enable. Those gates sit in front of registers that still hold their
+own enable, so opening them changes nothing. The gates that synthesis infers
+carry their registers' enable instead, so they get ``scan_en`` alone: with
+``test_mode`` on them, memory BIST (``test_mode`` at 1) would find its own
+registers loading every cycle.
 
 Memory BIST has one March C- engine per lane for its nine register files
 and one for the eight staging SRAMs. The TAP starts them with
