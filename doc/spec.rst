@@ -288,11 +288,14 @@ asserted core reset, so they belong to the reset distribution and stay off
 the chains with the synchronizers and the TAP.
 
 ``scan_en`` and ``test_mode`` open every clock gate written in the RTL through
-its test enable. Those gates sit in front of registers that still hold their
-own enable, so opening them changes nothing. The gates that synthesis infers
-carry their registers' enable instead, so they get ``scan_en`` alone: with
-``test_mode`` on them, memory BIST (``test_mode`` at 1) would find its own
-registers loading every cycle.
+its test enable. Those gates front wide data registers (queue entries, record
+and output registers), which then load every cycle in test mode. That is
+harmless in memory BIST, because the BIST engines, their status and every
+valid and control flop run on the free clock, and a core reset must follow
+BIST before traffic. The gates that synthesis infers carry the enables of
+counters and state registers, the BIST engines' among them, so they get
+``scan_en`` alone: with ``test_mode`` on them, BIST would find its own
+address counter loading every cycle.
 
 Memory BIST has one March C- engine per lane for its nine register files
 and one for the eight staging SRAMs. The TAP starts them with
