@@ -256,9 +256,12 @@ foreach chain $::env(SCAN_BLOCK_CHAINS) {
 }
 close $out
 
-# Chain nets to the ports can be long, and each SI adds a load to a QN that
-# may be late, so repair the chain nets and legalize again. Every other net
-# keeps the repair of the placement, which a second pass would redo.
+# Chain nets to the ports can be long, and each SI adds a load to a QN, so
+# repair the slew and load of the chain nets and legalize again. Every other
+# net keeps the repair of the placement. No timing repair runs here: held nets
+# do not stop it from resizing cells, and a run that did swapped the lane's
+# SLVT adder chain back to RVT and lost 340 ps. Chain setup is timed in shift
+# mode and hold is repaired after the clock tree.
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![$net isDoNotTouch]} {
@@ -271,7 +274,6 @@ foreach net $chain_nets {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
 foreach net $held {
   $net setDoNotTouch 0
 }
