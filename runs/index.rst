@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS and TNS are setup at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV, from the flow's own timing
+after placement and scan stitching, with ideal clocks and estimated wires.
+Hold, overflow and DRC are not judged before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 2d82e74
+     - rsc_lane
+     - placement, stitched
+     - -273.9
+     - -1258
+     - not run
+     - not run
+     - not run
+     - 4,427 (synthesis)
+     - `trial netlist <001_trial_netlist.rst>`_
+   * - 1
+     - 2d82e74
+     - mirid_rsc
+     - placement, stitched
+     - -45.7
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 18,816 (synthesis)
+     - `trial netlist <001_trial_netlist.rst>`_
+   * - 2
+     - 9fc63ed
+     - rsc_lane
+     - placement, stitched
+     - +3.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,954 (placed, with macros 2,594 of it)
+     - `stitch without timing repair <002_stitch_repair.rst>`_
+   * - 2
+     - 9fc63ed
+     - mirid_rsc
+     - placement, stitched
+     - -45.1
+     - -258
+     - not run
+     - not run
+     - not run
+     - 58,603 (placed, with lanes and macros)
+     - `stitch without timing repair <002_stitch_repair.rst>`_
