@@ -1,0 +1,76 @@
+# Mirid-RSC
+
+Mirid-RSC is a receive segment coalescing engine for tunneled TCP over IPv6,
+one per port of a 400G DPU. It takes frames from the receive packet buffer
+on a 512-bit AXI4-Stream, parses outer Ethernet, IPv6, UDP, VXLAN or Geneve,
+inner Ethernet, IPv6 and TCP, and merges consecutive segments of one flow
+into groups in four lanes of 128 flows each. Every frame goes on to the host
+DMA engine in arrival order with a tag, and each closed group gets a
+descriptor. It is built in ASAP7 at 1.0 GHz as a long 8:1 strip: a top with
+the header walker, distributor, link blocks, a 32 KB staging ring in eight
+SRAMs, the descriptor builder, AHB-Lite control, a TAP and memory BIST, and a
+lane partition with nine register files, hardened once and placed four
+times.
+
+![Placed top, run 2](runs/img/mirid_rsc_place.png)
+
+*Placed top (run 2): lanes 0 and 1 at the west end, 2 and 3 at the east,
+the staging pairs as full-height walls around the core.*
+
+## Status
+
+Trial netlist: the whole design at full size, synthesized and placed at
+1.0 GHz at both levels. Nothing is signed off yet. The clock trees,
+routing, hand-off views and the sign-off run of every level and mode are
+the next pass. Figures below come from commit 9fc63ed, run 2 in
+[runs/](runs/index.rst), unless stated.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock, placed, SS with 5% OCV | 1.0 GHz, WNS no worse than -50 ps at placement | lane +3.7 ps, top -45.1 ps | run 2, flow timing, ideal clocks |
+| fabric clock | 500 MHz | met at placement (+276 ps) | run 2 |
+| scan shift | 100 MHz | not timed yet | |
+| receive throughput, many flows | at least 833 beats per 1000 cycles | not measured by a passing bench run yet | |
+| one flow into one lane | at least 833 beats per 1000 cycles | not measured by a passing bench run yet | |
+| lane rate | one record every 2 cycles at queue depth 2 to 4 | 0.500 records a cycle (unit test of the lane's RTL) | lane RTL directed run, not the lane bench |
+| verdict latency | at most 8 cycles | 5 cycles (unit test of the lane's RTL) | lane RTL directed run |
+| SLVT share | at most 35% of cells | lane 1.4%, top 2.6% | synthesis, run 2 |
+| lane utilization at start of placement | 54% | 54.3% | run 2, floorplan check |
+| outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 2 |
+| static IR drop at 1.25 x peak | top 2.0%, lane 0.4% per rail | top 1.42% (VDD), lane 0.15% | floorplan estimate from the plan's power figures, not sign-off |
+| cells | lane about 25,000; top about 16,000 of its own | lane 11,921; top 44,115 | synthesis, run 2 |
+
+Open items are listed with their reasons in [signoff/pending](signoff/pending).
+The top is well over its cell estimate (see [run 1](runs/001_trial_netlist.rst));
+the lane is under it, even at the largest queue depth.
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the design, its data flow, sizes, clocks,
+  resets and test.
+- [doc/interface.rst](doc/interface.rst): everything seen at the ports and
+  registers.
+- [doc/floorplan.rst](doc/floorplan.rst): floorplan, pins, the east-west
+  crossing and the power grid.
+- [doc/design_review.rst](doc/design_review.rst): review findings and the
+  tests that cover them.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [runs/index.rst](runs/index.rst): the table of runs and their records.
+- [tests/README.rst](tests/README.rst): the project's own checks.
+- [tools/README.rst](tools/README.rst): the tools, their versions and which
+  step each runs.
+
+## Building and testing
+
+The flow needs the installed synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
+the OpenROAD flow scripts' ASAP7 platform (`$FLOW_HOME`), and the sign-off
+command `signoff`, which is the project's sign-off.
+
+    make test          # what CI runs: bench, lane through placement, equivalence, early sign-off, floorplan check
+    make rsc_lane-place mirid_rsc-place
+    make sizing        # the lane at each metadata queue depth
+    make signoff       # every level to GDS and the whole sign-off (not yet complete)
+
+`build/` holds every result and is never committed; a stage is redone when
+the content of its inputs changes.
