@@ -295,7 +295,9 @@ between them. Fields from the most significant bit:
      - meaning
    * - ``close_prev``
      - [159]
-     - a group in this slot closes, with the fields below
+     - the group that held this slot before the record closes, with the
+       fields below; 0 for *append and close*, whose own close the
+       disposition says
    * - ``no_record``
      - [158]
      - an aging close with no record; ``disp`` and ``handle`` are 0
