@@ -300,7 +300,8 @@ between them. Fields from the most significant bit:
        disposition says
    * - ``no_record``
      - [158]
-     - an aging close with no record; ``disp`` and ``handle`` are 0
+     - an aging close with no record; ``close_prev`` is also 1, and
+       ``disp`` and ``handle`` are 0
    * - ``disp``
      - [157:156]
      - 0 bypass, 1 open, 2 append, 3 append and close
