@@ -260,12 +260,24 @@ Memories
      - 128 flows x 320 bits
    * - context store
      - ``fakeregfile_128x64`` (1R1W)
-     - 4 a lane
-     - 128 flows x 256 bits (185 used)
+     - 3 a lane
+     - 128 flows x 192 bits (169 used: the group state the merger reads)
+   * - age store
+     - ``fakeregfile_128x64`` (1R1W)
+     - 1 a lane
+     - 128 flows x 64 bits (16 used: the time of the last update)
    * - staging ring
      - ``fakeram_256x128`` (single port)
      - 8
      - two banks of four, 256 x 512 bits each
+
+The context word of the plan is 256 bits in four register files. The
+group state fills three of them, so the fourth holds each slot's age and has
+its read port to itself: the aging scanner reads one open slot's age every
+cycle without taking the merger's read slots, and reads the group state only
+for a group it closes, in a cycle the merger leaves free. The merger writes
+the age with the rest of the context and never reads it, which also keeps
+the age compare off the merger's read-data path.
 
 Each macro sits behind a wrapper (``rsc_ram_1r1w_128x64``,
 ``rsc_ram_sp_256x128``) that holds its BIST multiplexer. The kit ships no

@@ -98,7 +98,8 @@ package rsc_pkg;
     logic [HANDLE_W-1:0] handle;
   } verdict_t;
 
-  // Context word, stored in the low 185 bits of four register files
+  // Context word of four register files. The group state below fills the low
+  // 169 bits of files 0 to 2, and file 3 holds the 16-bit age in its low bits.
   localparam int CTX_W = 256;
 
   typedef struct packed {
@@ -110,7 +111,6 @@ package rsc_pkg;
     logic [15:0] seg_count;
     logic [15:0] csum;
     logic [HANDLE_W-1:0] first_handle;
-    logic [15:0] age;
   } context_t;
 
   // Payload tag on dma_pld_tuser

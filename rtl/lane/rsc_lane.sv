@@ -1,9 +1,10 @@
 // Lane partition: one of four merge engines, each owning 128 flow slots.
 // Records from the link wait in the metadata queue, the merger judges each
 // one against the key and context stores and writes the slot back, and the
-// aging scanner closes idle groups in the read slots the merger leaves free.
-// Verdicts leave in the order of the decisions, and the BIST engine can take
-// all nine register files through their wrappers.
+// aging scanner reads the slot ages from their own register file and closes
+// idle groups in the read slots the merger leaves free. Verdicts leave in the
+// order of the decisions, and the BIST engine can take all nine register
+// files through their wrappers.
 module rsc_lane
   import rsc_pkg::*;
 #(
@@ -45,6 +46,8 @@ module rsc_lane
   localparam int CONTEXT_MACROS = CTX_W / WORD_W;
   localparam int MACROS = KEY_MACROS + CONTEXT_MACROS;
   localparam int CONTEXT_USED_W = $bits(context_t);
+  localparam int AGE_FILE = CONTEXT_MACROS - 1;
+  localparam int AGE_LSB = AGE_FILE * WORD_W;
   localparam int VERDICT_DEPTH = 3;
   localparam int SPACE_W = $clog2(VERDICT_DEPTH + 1);
 
@@ -61,8 +64,11 @@ module rsc_lane
   logic [15:0] tick;
   logic scan_valid;
   logic [INDEX_W-1:0] scan_index;
+  logic record_may_issue;
   logic scan_take;
   logic [FLOWS-1:0] slot_valid;
+  logic record_decided;
+  logic [INDEX_W-1:0] decided_index;
   logic [SPACE_W-1:0] verdict_space;
   logic verdict_push;
   verdict_t verdict;
@@ -78,6 +84,9 @@ module rsc_lane
   logic context_wen;
   logic [INDEX_W-1:0] context_waddr;
   context_t context_wdata;
+  logic age_ren;
+  logic [INDEX_W-1:0] age_raddr;
+  logic [15:0] age_wdata;
   logic [CTX_W-1:0] context_word;
   logic bist_active;
   logic bist_read;
@@ -120,11 +129,20 @@ module rsc_lane
     .clk(core_clk),
     .rst_n(lane_rst_n),
     .age_en(age_en),
+    .timeout(timeout),
     .slot_valid(slot_valid),
-    .scan_take(scan_take),
     .tick(tick),
+    .age_ren(age_ren),
+    .age_raddr(age_raddr),
+    .age_rdata(context_rdata[AGE_LSB +: 16]),
+    .record_decided(record_decided),
+    .decided_index(decided_index),
+    .update_index(context_waddr),
+    .update_age(age_wdata),
     .scan_valid(scan_valid),
-    .scan_index(scan_index)
+    .scan_index(scan_index),
+    .record_may_issue(record_may_issue),
+    .scan_take(scan_take)
   );
 
   rsc_merger #(
@@ -135,7 +153,6 @@ module rsc_lane
     .test_en(test_en),
     .merge_en(merge_en),
     .age_en(age_en),
-    .timeout(timeout),
     .cap_bytes(cap_bytes),
     .cap_segs(cap_segs),
     .head_valid(head_valid),
@@ -144,8 +161,11 @@ module rsc_lane
     .tick(tick),
     .scan_valid(scan_valid),
     .scan_index(scan_index),
+    .record_may_issue(record_may_issue),
     .scan_take(scan_take),
     .slot_valid(slot_valid),
+    .record_decided(record_decided),
+    .decided_index(decided_index),
     .verdict_space(verdict_space),
     .verdict_push(verdict_push),
     .verdict(verdict),
@@ -160,7 +180,8 @@ module rsc_lane
     .context_rdata(context_t'(context_rdata[CONTEXT_USED_W-1:0])),
     .context_wen(context_wen),
     .context_waddr(context_waddr),
-    .context_wdata(context_wdata)
+    .context_wdata(context_wdata),
+    .age_wdata(age_wdata)
   );
 
   rsc_verdict_out #(
@@ -196,14 +217,16 @@ module rsc_lane
     );
   end
 
-  // Context store, with the spare upper bits of the last macro written as zero
-  assign context_word = {{(CTX_W - CONTEXT_USED_W){1'b0}}, context_wdata};
+  // Context store. Files 0 to 2 hold the group state for the merger, and
+  // file 3 the age, whose read port belongs to the scanner. Spare bits are
+  // written as zero.
+  assign context_word = {{(CTX_W - AGE_LSB - 16){1'b0}}, age_wdata, {(AGE_LSB - CONTEXT_USED_W){1'b0}}, context_wdata};
 
   for (genvar k = 0; k < CONTEXT_MACROS; k++) begin : g_context
     rsc_ram_1r1w_128x64 u_ram (
       .clk(core_clk),
-      .ren(context_ren),
-      .raddr(context_raddr),
+      .ren((k == AGE_FILE) ? age_ren : context_ren),
+      .raddr((k == AGE_FILE) ? age_raddr : context_raddr),
       .rdata(context_rdata[k*WORD_W +: WORD_W]),
       .wen(context_wen),
       .waddr(context_waddr),
@@ -236,8 +259,13 @@ module rsc_lane
   );
 
   always_ff @(posedge core_clk) begin
-    bist_done <= bist_engine_done;
-    bist_fail <= bist_engine_fail;
+    if (!lane_rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= bist_engine_done;
+      bist_fail <= bist_engine_fail;
+    end
   end
 
 endmodule

@@ -1,11 +1,11 @@
 // Merger of a lane: judges every record against the group in its flow slot.
-// An operation, either a record or an aging visit, issues with its read of
+// An operation, either a record or an aging close, issues with its read of
 // the key and context stores, is checked against the read data in the next
 // cycle (C) and decided in the cycle after (D), which pushes its verdict and
-// loads the new context into the write-back register. Records issue at most
-// every other cycle, so each one is checked after the decision of the one
-// before it, and a context not yet in the macros is forwarded from the
-// write-back register.
+// loads the new context and age into the write-back register. Records issue
+// at most every other cycle, so each one is checked after the decision of the
+// one before it, and a context not yet in the macros is forwarded from the
+// write-back register. The merger writes the age store but never reads it.
 module rsc_merger
   import rsc_pkg::*;
 #(
@@ -18,7 +18,6 @@ module rsc_merger
   // Configuration
   input  logic merge_en,
   input  logic age_en,
-  input  logic [TIMEOUT_W-1:0] timeout,
   input  logic [CAP_W-1:0] cap_bytes,
   input  logic [CAP_W-1:0] cap_segs,
 
@@ -31,8 +30,11 @@ module rsc_merger
   input  logic [15:0] tick,
   input  logic scan_valid,
   input  logic [INDEX_W-1:0] scan_index,
+  output logic record_may_issue,
   output logic scan_take,
   output logic [FLOWS-1:0] slot_valid,
+  output logic record_decided,
+  output logic [INDEX_W-1:0] decided_index,
 
   // Verdicts
   input  logic [SPACE_W-1:0] verdict_space,
@@ -47,13 +49,14 @@ module rsc_merger
   output logic [INDEX_W-1:0] key_waddr,
   output logic [REC_KEY_W-1:0] key_wdata,
 
-  // Context store
+  // Context and age stores, written together
   output logic context_ren,
   output logic [INDEX_W-1:0] context_raddr,
   input  context_t context_rdata,
   output logic context_wen,
   output logic [INDEX_W-1:0] context_waddr,
-  output context_t context_wdata
+  output context_t context_wdata,
+  output logic [15:0] age_wdata
 );
 
   // Group fields in the order of the verdict
@@ -136,17 +139,18 @@ module rsc_merger
   logic writeback_write;
   logic [INDEX_W-1:0] writeback_index;
   context_t writeback_context;
+  logic [15:0] writeback_age;
 
   // Issue. A record reserves its verdict entry here, counting the verdict
   // that D pushes this cycle. A scan claims an entry only in D, and only when
   // it closes a group, so scans never starve records of verdict credits.
   assign head_index = head.crc[INDEX_W+1:2];
   assign has_room = (verdict_space > SPACE_W'(d_record || scan_close));
-  assign take = head_valid && !c_record && has_room;
+  assign record_may_issue = head_valid && !c_record;
+  assign take = record_may_issue && has_room;
 
-  // A scan never follows a scan of the same slot, so each visit sees the
-  // valid flop after the close of the one before.
-  assign scan_take = scan_valid && !take && !(c_scan && (c_index == scan_index));
+  // Aging closes take the cycles without a record
+  assign scan_take = scan_valid && !take;
   assign issue_index = take ? head_index : scan_index;
 
   // Decide the forwarding select a cycle early. The context that C will need
@@ -203,10 +207,13 @@ module rsc_merger
   assign key_waddr = c_index;
   assign key_wdata = record[REC_W-1:REC_KEY_LSB];
 
-  // Check. A record on the scanned slot that is one stage ahead (now in D) or
-  // one behind (issuing now) wins, because the scan read cannot see its
-  // context and the scan decision cannot see its outcome.
-  assign record_near = (d_record && (d_index == c_index)) || (take && (head_index == c_index));
+  // Check. A record on the slot of an aging close wins when it was decided
+  // in the cycle before (now writing), is one stage ahead (now in D) or one
+  // behind (issuing now), because the scanner's age read could not see it and
+  // the close decision cannot see its outcome. The scanner drops the close
+  // for any record on the slot before these.
+  assign record_near = (writeback_write && (writeback_index == c_index)) || (d_record && (d_index == c_index)) ||
+                       (take && (head_index == c_index));
   assign stored = c_forward ? writeback_context : context_rdata;
   assign byte_room = {1'b0, cap_bytes} - 17'(record.len);
   assign last_seg = cap_segs - 1'b1;
@@ -229,7 +236,7 @@ module rsc_merger
     d_bytes_full <= !byte_room[16] && (stored.total_len == byte_room[15:0]);
     d_segs_fit <= (stored.seg_count < cap_segs);
     d_segs_full <= (stored.seg_count == last_seg);
-    d_aged_out <= c_scan && slot_open && age_en && (16'(tick - stored.age) > 16'(timeout)) && !record_near;
+    d_aged_out <= c_scan && slot_open && age_en && !record_near;
     d_group.total_len <= stored.total_len;
     d_group.seg_count <= stored.seg_count;
     d_group.csum <= stored.csum;
@@ -314,7 +321,7 @@ module rsc_merger
   end
 
   assign verdict_push = d_record || scan_close;
-  assign verdict.close_prev = report_stored || report_appended;
+  assign verdict.close_prev = report_stored;
   assign verdict.no_record = d_scan;
   assign verdict.disp = d_record ? disposition : DISP_BYPASS;
   assign verdict.index = d_index;
@@ -346,7 +353,6 @@ module rsc_merger
   assign next_context.seg_count = append ? appended.seg_count : 16'd1;
   assign next_context.csum = append ? appended.csum : record.csum;
   assign next_context.first_handle = append ? d_group.first_handle : record.handle;
-  assign next_context.age = tick;
 
   // The register loads on every record, also one that leaves its slot empty.
   // Forwarding its context then does no harm, since the slot reads as empty.
@@ -360,6 +366,7 @@ module rsc_merger
   always_ff @(posedge writeback_clk) begin
     writeback_index <= d_index;
     writeback_context <= next_context;
+    writeback_age <= tick;
   end
 
   always_ff @(posedge clk) begin
@@ -373,5 +380,14 @@ module rsc_merger
   assign context_wen = writeback_write;
   assign context_waddr = writeback_index;
   assign context_wdata = writeback_context;
+  assign age_wdata = writeback_age;
+
+  // Records as the scanner sees them
+  assign record_decided = d_record;
+  assign decided_index = d_index;
+
+  // The scanner offers a slot again only once its earlier close has left C,
+  // so the later close sees the valid flop after the earlier decision.
+  assert property (@(posedge clk) disable iff (!rst_n) !(scan_take && c_scan && (c_index == scan_index)));
 
 endmodule
