@@ -435,7 +435,10 @@ Staging ring
 ~~~~~~~~~~~~
 
 Frames are stored whole in a ring of 512 beats before they leave, in two
-banks (beat address bit 0). When a beat arrives on a cycle where the builder
+banks (beat address bit 0). A frame's handle is the ring address of its
+first beat. Handles start at 0 after every core reset and advance over the
+beats of every frame that is not dropped, so dropped frames and the frame
+discarded after a reset take no handle. When a beat arrives on a cycle where the builder
 wants to read the same bank, the write goes first and the read waits one
 cycle. Because both addresses advance by one, the two then alternate banks.
 
@@ -490,7 +493,7 @@ OKAY. Unlisted addresses read as zero and ignore writes.
      - ``SNAPSHOT``
      - WO
      -
-     - writing bit 0 as 1 captures all counters
+     - writing bit 0 as 1 captures all counters; reads as 0
    * - 0x020 to 0x03C
      - counters
      - RO
@@ -559,8 +562,11 @@ the cycle before it is in the next snapshot. A write to ``SNAPSHOT`` while
 Resets
 ------
 
-Each clock has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in its domain.
+Each clock has its own active-low reset, asserted asynchronously.
+``core_rst_n`` and ``fab_rst_n`` are released through a two-flop
+synchronizer in their domain; ``trst_n`` resets the TAP asynchronously, as
+IEEE 1149.1 requires, and is released while ``tck`` is stopped or ``tms`` is
+high.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +599,9 @@ A reset of one domain alone:
 - ``core_rst_n`` alone: the registers keep their values. The core copies of
   the configuration go to their reset values while in reset, and the fabric
   side sends the current configuration again once the reset ends, which
-  ``CFG_BUSY`` shows. Counters restart from zero. A snapshot in flight
+  ``CFG_BUSY`` shows from at most 8 ``fab_clk`` cycles after ``core_rst_n``
+  rises until the transfer is done. Counters restart from zero. The frame
+  discarded after the reset counts in no counter. A snapshot in flight
   completes with the values after the reset.
 - ``fab_rst_n`` alone: the registers return to their reset values and that
   configuration is sent to the core after the reset. Traffic is not stopped.
@@ -668,6 +676,9 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
 An engine sets done at the end and sets its fail bit on any mismatch. A
 falling request stops the engines and clears done. Done crosses to ``tck``
 through a synchronizer; fail is held data and is valid once done reads 1.
+BIST overwrites the macros and test mode loads the registers behind the
+clock gates every cycle, so a core reset must follow a BIST run before
+traffic resumes.
 
 Lane partition
 --------------
@@ -714,7 +725,7 @@ its side.
    * - ``bist_start``, ``bist_done``, ``bist_fail``
      - in, out, out
      - 1, 1, 1
-     - memory BIST, on ``core_clk``
+     - memory BIST, on ``core_clk``; ``bist_start`` is the run level
 
 The link block starts with ``META_DEPTH`` record credits and the lane with
 ``LANE_VRD_CREDITS`` verdict credits. A record is sent only with a credit,
