@@ -33,8 +33,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=rate_depth2",
+      "+test=rate",
+      "+test=latency",
+      "+test=same_flow",
+      "+test=collisions",
+      "+test=aging",
+      "+test=credits",
+      "+test=reset",
+      "+test=bist"
+    ],
+    "seconds": 2
   },
   "spec": "doc/interface.rst",
   "model": "tb/rsc_model_pkg.sv",
