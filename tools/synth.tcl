@@ -55,6 +55,12 @@ set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Setup margin on every path of the listed clocks, because the estimate spends
+# any slack it finds on area and placement then starts from zero
+foreach clock $env(SYNTH_MARGIN_CLOCKS) {
+  set_path_margin -setup -to [get_clocks $clock] $env(SYNTH_MARGIN)
+}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
