@@ -30,6 +30,11 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Scan flops are swapped in after the floorplan, and DFFHQx4 and DFFLQx4 have
 # no scan twin. Clock gates other than ICGx1 are left to the clock tree.
+# Setup margin of synthesis in ps, on core_clk paths: wires and the clock
+# tree take about 100 ps of what the estimate leaves
+SYNTH_MARGIN ?= 100
+SYNTH_MARGIN_CLOCKS := core_clk
+
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 
@@ -74,7 +79,7 @@ flow_sdcs = constraints/$(1)/flow.sdc $(shell sed -n 's:^ *source *\(constraints
 # Synthesis
 $(BUILD)/%/synth.key: FORCE
 	$(call write_key,$(SYNTH_SCRIPT) $(call flow_sdcs,$*) $($*.files) $(call rtl_files,$*) $(SLOW_LIBS) $(MACRO_LIBS),\
-	  $(SYNTH_VERSION) $($*.parameters) $($*.blackboxes) $(DONT_USE) $(CLOCK_GATE))
+	  $(SYNTH_VERSION) $($*.parameters) $($*.blackboxes) $(DONT_USE) $(CLOCK_GATE) $(SYNTH_MARGIN) $(SYNTH_MARGIN_CLOCKS))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@mkdir -p $(@D)/logs
@@ -84,6 +89,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	SYNTH_PARAMETERS="$($*.parameters)" SYNTH_BLACKBOXES="$($*.blackboxes)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_THREADS=$(THREADS) \
+	SYNTH_MARGIN=$(SYNTH_MARGIN) SYNTH_MARGIN_CLOCKS="$(SYNTH_MARGIN_CLOCKS)" \
 	$(SYNTH_CMD) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }; \
 	echo "synthesis of $*: $$(( $$(date +%s) - start )) s" | tee $(@D)/synth/reports/time.txt
 	@$(SYNTH_REF_CMD) --top $* $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \

@@ -193,7 +193,7 @@ module rsc_walker
   end
 
   for (genvar w = 0; w < BEAT_W / 16; w++) begin : payload_word
-    logic [2:0] from_offset;
+    logic [3:0] from_offset;
 
     for (genvar l = 0; l < 3; l++) begin : options
       localparam int LIMIT = w / 2 + 1 - l;
@@ -204,6 +204,9 @@ module rsc_walker
         assign from_offset[l] = 5'(rx_data_offset[l]) <= 5'(LIMIT);
       end
     end
+
+    // A Geneve option length of 3 makes the frame unparsed, but it still indexes here
+    assign from_offset[3] = 1'b0;
 
     assign rx_payload_words[w] = next_position == 2'd3
                               || (next_position == 2'd2 && from_offset[option_words]);
