@@ -64,3 +64,25 @@ Hold, overflow and DRC are not judged before the clock tree and routing.
      - not run
      - 58,603 (placed, with lanes and macros)
      - `stitch without timing repair <002_stitch_repair.rst>`_
+   * - 3
+     - dad5e75
+     - rsc_lane
+     - placement, stitched
+     - +40.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,398 (synthesis)
+     - `synthesis margin <003_synthesis_margin.rst>`_
+   * - 3
+     - dad5e75
+     - mirid_rsc
+     - placement, stitched
+     - -16.7
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 18,836 (synthesis)
+     - `synthesis margin <003_synthesis_margin.rst>`_

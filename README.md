@@ -12,9 +12,9 @@ SRAMs, the descriptor builder, AHB-Lite control, a TAP and memory BIST, and a
 lane partition with nine register files, hardened once and placed four
 times.
 
-![Placed top, run 2](runs/img/mirid_rsc_place.png)
+![Placed top, run 3](runs/img/mirid_rsc_place.png)
 
-*Placed top (run 2): lanes 0 and 1 at the west end, 2 and 3 at the east,
+*Placed top (run 3): lanes 0 and 1 at the west end, 2 and 3 at the east,
 the staging pairs as full-height walls around the core.*
 
 ## Status
@@ -22,23 +22,23 @@ the staging pairs as full-height walls around the core.*
 Trial netlist: the whole design at full size, synthesized and placed at
 1.0 GHz at both levels. Nothing is signed off yet. The clock trees,
 routing, hand-off views and the sign-off run of every level and mode are
-the next pass. Figures below come from commit 9fc63ed, run 2 in
+the next pass. Figures below come from commit dad5e75, run 3 in
 [runs/](runs/index.rst), unless stated.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, placed, SS with 5% OCV | 1.0 GHz, WNS no worse than -50 ps at placement | lane +3.7 ps, top -45.1 ps | run 2, flow timing, ideal clocks |
-| fabric clock | 500 MHz | met at placement (+276 ps) | run 2 |
+| core clock, placed, SS with 5% OCV | 1.0 GHz, WNS no worse than -50 ps at placement | lane +40.8 ps, top -16.7 ps | run 3, flow timing, ideal clocks |
+| fabric clock | 500 MHz | met at placement (+276 ps) | run 2 (fab_clk paths unchanged since) |
 | scan shift | 100 MHz | not timed yet | |
-| receive throughput, many flows | at least 833 beats per 1000 cycles | not measured by a passing bench run yet | |
-| one flow into one lane | at least 833 beats per 1000 cycles | not measured by a passing bench run yet | |
-| lane rate | one record every 2 cycles at queue depth 2 to 4 | 0.500 records a cycle (unit test of the lane's RTL) | lane RTL directed run, not the lane bench |
-| verdict latency | at most 8 cycles | 5 cycles (unit test of the lane's RTL) | lane RTL directed run |
-| SLVT share | at most 35% of cells | lane 1.4%, top 2.6% | synthesis, run 2 |
-| lane utilization at start of placement | 54% | 54.3% | run 2, floorplan check |
-| outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 2 |
+| receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, RTL, commit 7f693d8 |
+| one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, RTL, commit 7f693d8 |
+| lane rate | one record every 2 cycles with 2 credits and at depth 4 | 500 records per 1000 cycles in both | lane bench `test=rate_depth2`, `test=rate`, RTL, commit 7f693d8 |
+| verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, RTL, commit 7f693d8 |
+| SLVT share | at most 35% of cells | lane 1.2%, top 3.1% | synthesis, run 3 |
+| lane utilization at start of placement | 54% | 54.0% | run 3, floorplan check |
+| outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 3 |
 | static IR drop at 1.25 x peak | top 2.0%, lane 0.4% per rail | top 1.42% (VDD), lane 0.15% | floorplan estimate from the plan's power figures, not sign-off |
-| cells | lane about 25,000; top about 16,000 of its own | lane 11,921; top 44,115 | synthesis, run 2 |
+| cells | lane about 25,000; top about 16,000 of its own | lane 11,297; top 44,263 | synthesis, run 3 |
 
 Open items are listed with their reasons in [signoff/pending](signoff/pending).
 The top is well over its cell estimate (see [run 1](runs/001_trial_netlist.rst));
