@@ -47,7 +47,7 @@ foreach name $regfiles {
   set x [expr {$core_x + ceil(($x - $core_x) / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation
   set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
-  set x [expr {$x + $width + ($orientation eq "MY" ? $pin_channel : 0)}]
+  set x [expr {$x + $width + ($orientation eq "MY" ? $pin_channel : $site_width)}]
   incr index
 }
 

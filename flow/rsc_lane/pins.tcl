@@ -23,5 +23,13 @@ foreach {group patterns} $pin_groups {
   set y [expr {$y + $length}]
 }
 
-place_pins -hor_layers $pin_layers -ver_layers M5 \
+# A pin on M6 inside a supply strap's band can leave only through the 0.15 um
+# before the die edge, where the router shorted two of them, so those bands
+# take no pins
+set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set exclusions {}
+for {set center [expr {$core_y + 2.0}]} {$center < $die_height} {set center [expr {$center + $m6_pitch / 2}]} {
+  lappend exclusions -exclude right:[expr {$center - $m6_width / 2 - 0.1}]-[expr {$center + $m6_width / 2 + 0.1}]
+}
+place_pins -hor_layers $pin_layers -ver_layers M5 {*}$exclusions \
   -min_distance 1 -min_distance_in_tracks -corner_avoidance $pin_margin

@@ -1,0 +1,130 @@
+# Lane clock tree and timing repair at the slow and fast corners
+
+set corners {slow fast}
+source flow/common.tcl
+source flow/rsc_lane/settings.tcl
+read_db $build_dir/place.odb
+read_sdc $flow_sdc
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Clock wires
+# The tree is routed on M4 to M6, while the kit's clock estimate of 51 ohm/um
+# is that of the thin layers. M5 has 19.
+set_wire_rc -clock -layer M5
+
+# Port buffers
+# Sign-off wants a buffer or an inverter between each switching port and its
+# logic, and placement leaves most ports straight on logic. Those get a buffer
+# ahead of the tree and its repairs.
+set clock_ports [get_full_name [get_property [all_clocks] sources]]
+set port_buffers 0
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+      -buffer_name port_buf -net_name port_net
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $port] \
+      -buffer_name port_buf -net_name port_net
+  }
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
+# Register tree
+# The register files' clock pins are sinks of this tree like the flops. Each
+# loads 25 fF, as much as forty flops, and the builder gives each a leaf
+# buffer of its own on the branches of the registers around it.
+# SLVT cells keep the insertion delay short. The derates widen the hold
+# budget of 0 ps at every input port by a tenth of that delay, so the shorter
+# tree saves hold buffers at all 500 input registers. The skew bound keeps
+# the port registers well inside the 50 ps of the mean that sign-off allows.
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_cells -max_skew 25
+report_cts
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Register files against the register tree
+# A file clocked apart from the registers that write and read it would take
+# hundreds of hold buffers at its inputs, or lose its read path.
+set file_clock_window 10
+set block [ord::get_db_block]
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_property $pin instance]
+  if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+    lappend registers [get_property $pin arrival_max_rise]
+  }
+}
+set earliest [tcl::mathfunc::min {*}$registers]
+set latest [tcl::mathfunc::max {*}$registers]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set arrival [get_property [sta::db_to_sta_pin [$inst findITerm $name]] arrival_max_rise]
+    if {$arrival < $earliest - $file_clock_window || $arrival > $latest + $file_clock_window} {
+      utl::error FLW 301 [format "%s/%s is clocked at %.1f ps, outside the registers' %.1f to %.1f ps." \
+        [$inst getName] $name $arrival $earliest $latest]
+    }
+  }
+}
+puts [format "register files clocked within the registers' %.1f to %.1f ps" $earliest $latest]
+
+# Tree before repair
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Timing repair
+# Hold is repaired to 5 ps, because flat timing at the top reads hold inside a
+# block a few ps worse than the block alone.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Reports
+estimate_parasitics -placement
+group_path -name test -from [get_ports {scan_en test_mode scan_in*}]
+group_path -name test -to [get_ports scan_out*]
+file mkdir $build_dir/reports
+report_design_area
+report_cell_usage
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns -max
+report_tns -min
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $build_dir/reports/cts_drv.rpt
+
+write_db $build_dir/cts.odb
