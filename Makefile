@@ -56,7 +56,7 @@ mirid_rsc.scan_clocks := core_clk fab_clk
 mirid_rsc.scan_chains := $(foreach c,16 17 18 19 20 21 22,{core_clk scan_in[$(c)] scan_out[$(c)]}) {fab_clk scan_in[23] scan_out[23]}
 mirid_rsc.scan_block_chains := $(shell for l in 0 1 2 3; do for c in 0 1 2 3; do \
   echo "{u_lane$$l scan_in[$$c] scan_out[$$c] scan_in[$$((4 * l + c))] scan_out[$$((4 * l + c))]}"; done; done)
-mirid_rsc.views := $(BUILD)/rsc_lane/views/rsc_lane.lef $(BUILD)/rsc_lane/views/rsc_lane_slow.lib
+mirid_rsc.views := $(BUILD)/rsc_lane/abstract/rsc_lane.lef $(BUILD)/rsc_lane/abstract/rsc_lane_slow.lib
 
 # Functional mode for equivalence: scan held off and the scan outputs left out
 EQUIV_HOLD := scan_en=0
@@ -104,7 +104,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 # Layout stages: flow/LEVEL/STAGE.tcl reads the previous stage's output and
 # writes its own. The scan flops are swapped into the saved floorplan, and the
 # chains stitched into the saved placement.
-rsc_lane.stages := $(STAGES) ir abstract
+rsc_lane.stages := $(STAGES) ir abstract views
 mirid_rsc.stages := $(STAGES) ir crossing
 floorplan.previous := synth.v
 place.previous := floorplan.odb
@@ -116,13 +116,17 @@ ir.output := ir/VDD.voltage.csv
 crossing.previous := place.odb
 crossing.output := reports/crossing.rpt
 abstract.previous := place.odb
-abstract.output := views/LEVEL.lef
+abstract.output := abstract/LEVEL.lef
+views.previous := final.odb
+views.output := views/LEVEL.lef
 floorplan.scan := flow/scan_swap.tcl
 place.scan := flow/scan_stitch.tcl
 
-# The top's layout reads the lane's abstract and slow timing view
+# The top's layout reads the lane's abstract and slow timing view from the
+# placed lane; sign-off reads the final views
 mirid_rsc.floorplan.inputs := $(mirid_rsc.views)
-$(BUILD)/rsc_lane/views/rsc_lane_slow.lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;
+$(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/abstract/rsc_lane.lef ;))
+$(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;))
 
 stage_output = $(BUILD)/$(1)/$(subst LEVEL,$(1),$(or $($(2).output),$(2).odb))
 stage_scripts = $(filter-out $(foreach stage,$($(1).stages),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl)) \
@@ -145,9 +149,6 @@ $(call stage_output,$(1),$(2)): $(BUILD)/$(1)/$(2).key
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(call stage_output,$(1),$(2))
 endef
-
-.PHONY: rsc_lane-views
-rsc_lane-views: rsc_lane-abstract
 
 # Environment of the layout scripts
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/flow.sdc THREADS=$(THREADS) \
@@ -207,8 +208,8 @@ sizing:
 rsc_lane-early: $(BUILD)/rsc_lane/place.odb
 	signoff run signoff/rsc_lane.toml --early $(BUILD)/rsc_lane/place.def --out $(BUILD)/signoff/rsc_lane-early
 
-mirid_rsc-early: $(BUILD)/mirid_rsc/synth.v $(mirid_rsc.views)
-	signoff run signoff/mirid_rsc.toml --early $< --out $(BUILD)/signoff/mirid_rsc-early
+mirid_rsc-early: $(BUILD)/mirid_rsc/synth.v $(foreach corner,slow typical fast,$(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib)
+	signoff run signoff/mirid_rsc.toml --early $< -D lane_views=$(BUILD)/rsc_lane/abstract --out $(BUILD)/signoff/mirid_rsc-early
 
 # Whole sign-off of every level from its final layout, the lane first
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)

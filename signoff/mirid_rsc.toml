@@ -1,6 +1,10 @@
 include = "signoff/mirid_rsc.limits.toml"
 design = "design.json"
 
+# The lane's final views; early checks of the top read those of the placed lane
+[vars]
+lane_views = "build/rsc_lane/views"
+
 [files]
 synth = "build/mirid_rsc/synth.v"
 def = "build/mirid_rsc/final.def"
@@ -30,9 +34,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rsc_lane"
-lef = "build/rsc_lane/views/rsc_lane.lef"
+lef = "$lane_views/rsc_lane.lef"
 gds = "build/rsc_lane/final.gds"
-lib = { slow = "build/rsc_lane/views/rsc_lane_slow.lib", typical = "build/rsc_lane/views/rsc_lane_typical.lib", fast = "build/rsc_lane/views/rsc_lane_fast.lib" }
+lib = { slow = "$lane_views/rsc_lane_slow.lib", typical = "$lane_views/rsc_lane_typical.lib", fast = "$lane_views/rsc_lane_fast.lib" }
 
 # scan
 [[inserted]]

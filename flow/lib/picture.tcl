@@ -15,7 +15,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 if {$level eq "mirid_rsc"} {
-  read_lef [file join [file dirname $build_dir] rsc_lane views rsc_lane.lef]
+  read_lef [file join [file dirname $build_dir] rsc_lane abstract rsc_lane.lef]
 }
 read_def $build_dir/place.def
 

@@ -9,7 +9,12 @@ set flow_sdc constraints/mirid_rsc/flow.sdc
 if {[info exists ::env(FLOW_SDC)]} {
   set flow_sdc $::env(FLOW_SDC)
 }
-set lane_views [file join [file dirname $build_dir] rsc_lane views]
+# Lane views: the abstract of the placed lane until the lane is routed, then
+# its final views (LANE_VIEWS)
+set lane_views [file join [file dirname $build_dir] rsc_lane abstract]
+if {[info exists ::env(LANE_VIEWS)]} {
+  set lane_views $::env(LANE_VIEWS)
+}
 
 # Floorplan
 # The height follows from two stacked lanes, and the width is eight times it.
