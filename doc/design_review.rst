@@ -28,13 +28,15 @@ First review
      - Verdict carries ``close_prev`` with the closing group's fields, the
        record's own disposition, and ``no_record`` for aging closes.
      - top ``merge_rules``, ``aging``; lane ``collisions``, ``aging``
+       (passing)
    * - R2
      - A 128-bit descriptor cannot hold the group fields and a group number,
        so an aging close cannot be matched to its group.
      - serious
      - Two-beat descriptor ending on ``tlast``; group named by lane and
        index, the same number in the payload tag.
-     - top scoreboard on every descriptor and tag field
+     - top scoreboard on every descriptor and tag field, every run
+       (passing)
    * - R3
      - The builder cannot rebuild ``tlast`` and ``tkeep`` of a 60-byte frame
        or of a long frame with a short last beat, nor tell a bypass frame
@@ -42,36 +44,40 @@ First review
      - serious
      - Frame queue in arrival order holding end beat, last-beat keep and
        lane or bypass; unpacked frames are dropped and counted.
-     - top ``merge_rules`` (odd lengths, unparsed, dropped frames)
+     - top ``frames`` (odd lengths, unparsed, dropped frames) and
+       ``merge_rules`` (passing)
    * - R4
      - At queue depth 2 a credit loop of five to seven cycles gives at most
        2/5 records a cycle.
      - serious
      - Credit loop of four registers, counted in the interface
        specification.
-     - lane ``rate_depth2``, ``rate``; top ``single_flow``
+     - lane ``rate_depth2``, ``rate`` (500 records per 1000 cycles); top
+       ``single_flow`` (929 beats per 1000 cycles) (passing)
    * - R5
      - A 17-bit total lets a group reach 65,536 bytes, and the 16-bit IPv6
        payload length wraps.
      - serious
      - 16-bit total and a cap register clamped (now at 65,425, see S4).
-     - top ``merge_rules`` (cap reached exactly and one byte over),
-       ``registers`` (clamp)
+     - top ``caps`` (cap reached exactly and one byte over),
+       ``registers`` (clamp) (passing)
    * - R6
      - Valid bits in the register files survive a core reset and start
        unknown, so a segment after a reset joins a group whose frames were
        lost.
      - serious
      - 128 valid flops per lane, cleared by reset.
-     - top ``resets`` (core reset in mid-traffic); four-state run after
-       reset
+     - top ``reset_domains``, ``reset_random``; lane ``reset``; four-state
+       reset check of the RTL and the placed netlists (passing since the
+       DMA ``tlast`` outputs were reset)
    * - R7
      - A synchronously reset TAP with ``tck`` stopped keeps a random
        instruction and can start BIST during traffic.
      - serious
      - TAP reset asynchronously by ``trst_n``; BIST runs only while
        ``test_mode`` is 1.
-     - top ``tap_bist``; four-state run with ``tck`` stopped
+     - top ``tap_bist``; four-state reset check with ``tck`` stopped
+       (passing on RTL)
    * - R8
      - A beat offered in the first cycle of a core reset is taken by
        resetting logic, and the walker parses the rest of that frame as a
@@ -79,8 +85,8 @@ First review
      - serious
      - Ready, valid and credit outputs forced low by the asynchronously
        asserted reset; the walker drops beats through the first ``tlast``.
-     - top ``resets`` (reset in each cycle of a frame, access in the first
-       cycle after reset)
+     - top ``reset_domains``, ``reset_crossing``, ``reset_random``
+       (passing)
    * - R9
      - The signals crossing the core-side staging macro were undercounted at
        1,330 against 1,312 M6 tracks.
@@ -88,7 +94,8 @@ First review
      - Record halves over two cycles, a narrow configuration bus, repeaters
        in the pair channels; about 1,000 signals against M6 plus the channel.
      - crossing list in the floorplan document; first global route of the
-       top
+       top (1,098 and 1,228 nets at the two cuts, no gcell edge without a
+       free track)
    * - R10
      - The same-flow loop as first ordered (read, select, compare, add,
        write-back) is about 1,200 ps at SS.
@@ -96,26 +103,29 @@ First review
      - Additions and folds computed before the read returns, key compared
        against the write-back register a cycle early, one-bit select after
        the read.
-     - placed timing of the lane at SS; lane ``same_flow``; top
-       ``single_flow``
+     - placed and routed timing of the lane at SS (run 3, and the routed
+       lane at +40 ps); lane ``same_flow`` (passing)
    * - R11
      - The top's IR share of 1.8% is below what 15 bumps per rail give at
        about 2.8 W/mm2.
      - serious
      - Split moved to top 2.0% and lane 0.4%; wide M8 and M9, dense M7;
        grid checked at the floorplan with an estimated current map.
-     - floorplan IR estimate; sign-off ``ir`` at both levels
+     - floorplan IR estimate (top 1.42%, lane 0.15%); sign-off ``ir`` at
+       both levels not run yet
    * - R12
      - At 224 x 42 um the lanes come out at 56% to 65% utilization.
      - minor
      - Outline taken from the measured area at the first synthesis.
-     - first synthesis and placement record in ``runs/``
+     - runs 1 to 3 in ``runs/`` (lane outline from the measured area,
+       54.0% at the start of placement)
    * - R13
      - BIST done and fail crossed in separate synchronizers, so a status
        capture can read done without a fail that came a cycle later.
      - minor
      - Only done is synchronized; fail is held data read after done.
-     - BIST gate-level run with an injected macro fault
+     - top ``tap_bist`` on RTL; the gate-level run with an injected macro
+       fault is not run yet
 
 Second review
 -------------
@@ -138,7 +148,8 @@ Second review
      - The walker checks the inner TCP checksum over pseudo-header, header
        and payload; a failing segment has its eligible bit cleared, closes
        the group in its slot and is bypassed with its header.
-     - top ``merge_rules`` (bad checksum inside an open group)
+     - top ``merge_rules`` and ``frames`` (bad checksum inside an open
+       group) (passing)
    * - S2
      - The top's IR analysis sees each lane only through its views and
        could leave out the 108 mW of lane register-file power.
@@ -147,21 +158,23 @@ Second review
        sign-off run, which includes its register files; the total analyzed
        at the top is compared with the sum of all levels at the first full
        sign-off.
-     - sign-off ``power`` and ``ir`` at both levels (first full pass)
+     - sign-off ``power`` and ``ir`` at both levels; not run yet
    * - S3
      - With ``dma_dsc_tready`` low, an OPEN frame that reuses group number
        5 reaches the DMA before the descriptor that closes the old group 5.
      - serious
      - The first beat of an OPEN frame waits until every earlier descriptor
        has been accepted.
-     - top ``stream_order``
+     - top ``backpressure`` (OPEN frame behind a close of the same group
+       with ``dma_dsc_tready`` low) (passing)
    * - S4
      - The cap of 65,503 bytes fits the inner IPv6 length only. A Geneve
        frame with 8 option bytes has 110 bytes of headers inside the outer
        IPv6 payload, so groups over 65,425 bytes wrap the outer length.
      - serious
      - Cap maximum and clamp set to 65,425 bytes.
-     - top ``registers`` (clamp), ``merge_rules`` (Geneve group at the cap)
+     - top ``registers`` (clamp), ``caps`` (a group landing exactly on
+       65,425) (passing)
    * - S5
      - Duplicate pure ACKs match key, sequence, ACK and TSval and are merged,
        so the host sees one ACK instead of four and fast retransmit never
@@ -169,4 +182,5 @@ Second review
      - serious
      - Zero-length segments are never merged; the workload's minimum
        segments carry 4 payload bytes.
-     - top ``merge_rules`` (duplicate ACKs); lane ``collisions``
+     - top ``merge_rules`` (zero-length segments); lane ``collisions``
+       (passing)
