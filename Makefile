@@ -203,7 +203,7 @@ sizing:
 
 # Sign-off
 %-bench: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*-bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/$*-bench
 
 rsc_lane-early: $(BUILD)/rsc_lane/place.odb
 	signoff run signoff/rsc_lane.toml --early $(BUILD)/rsc_lane/place.def --out $(BUILD)/signoff/rsc_lane-early
