@@ -228,11 +228,11 @@ $(BUILD)/lint/kit_cells.vlt:
 	printf '`verilator_config\nlint_off -file "%s"\n' $(CELL_MODELS) > $@
 
 lint: $(BUILD)/lint/kit_cells.vlt
-	$(foreach level,$(LEVELS),verilator $(LINT_FLAGS) --top-module $(level) $< -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
+	$(foreach level,$(LEVELS),verilator $(LINT_FLAGS) --top-module $(level) $< rtl/lint.vlt -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
 	$(foreach level,$(LEVELS),$(SIM_ELAB_CMD) --top $(level) -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
 
 # Continuous integration: each step runs, and the count closes the log
-CI_STEPS := rsc_lane-bench mirid_rsc-bench rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
+CI_STEPS := lint rsc_lane-bench mirid_rsc-bench rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
   rsc_lane-early mirid_rsc-early rsc_lane-floorplan-check
 
 ci:
