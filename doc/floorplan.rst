@@ -70,8 +70,9 @@ position  instance                  orientation  x (um)
 9         ``g_context[2]``          MY           110.38
 ========  ========================  ===========  ======
 
-The context word has 185 bits, so context file 3 holds only spare bits that
-are written as zero and carries BIST traffic alone. It goes to the far end.
+Context file 3 is the age store. Only the aging scanner reads it and the
+merger writes 16 bits of it, about 48 signals in all against about 200 for
+the other files, so it goes to the far end.
 The other three context files sit next to the merger, whose wires to them are
 the widest in the lane, and the key store sits between.
 
@@ -338,41 +339,27 @@ of their flow constraints: timing-driven global placement, electrical repair
 and detailed placement, with a database after global placement and after
 detailed placement.
 
-=========  =============  ======  ===================  ===========
-level      utilization    cells   WNS ps               TNS ps
-=========  =============  ======  ===================  ===========
-rsc_lane   54.3%, 55.6%   13,842  +34.6                0
-mirid_rsc  76.4%, 79.1%   64,953  -57.9 (test -269.4)  -19,705
-=========  =============  ======  ===================  ===========
+=========  =============  ======================  ===========
+level      utilization    WNS before/after stitch  TNS ps
+=========  =============  ======================  ===========
+rsc_lane   54.0%, 55.3%   +46.8 / +40.8            0
+mirid_rsc  76.5%, 79.1%   -6.1 / -16.7             not recorded
+=========  =============  ======================  ===========
 
-Utilization is given at the start and at the end of placement, and the top's
-counts the lanes and staging macros. Cells leave out taps and macros. At the
-top, timing-driven placement adds about 20,000 buffers, half of them in the
-core on the walker's and builder's wide buses. The placement scripts report
-the test ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) as a
-path group of their own, because the flow constraints time them at the
-functional period while sign-off times them in shift mode at 10 ns.
+These come from run 3 of the run records, with ideal clocks and
+estimated wires at the slow corner. Utilization is given at the start and at
+the end of placement, and the top's counts the lanes and staging macros.
+Synthesis keeps 100 ps of setup margin on ``core_clk`` paths, without which
+placement started every path at zero slack. The placement scripts report the
+test ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) as a path
+group of their own. The flow constraints bound them to half the shift period,
+and sign-off times them in shift mode at 10 ns.
 
-The lane's worst paths end in the aging scanner's index and the merger's
-write-back context.
-
-At the top, 19 functional endpoints miss, and the worst is -57.9 ps.
-
-- ``u_walker.u_payload.partial`` to ``payload_sum`` (-57.9 ps): four
-  full-adder levels of the carry-save tree and the 16-bit end-around carry in
-  one cycle.
-- ``rx_tvalid`` to ``u_walker.ready`` (-30 ps): three full adders after the
-  port's 400 ps of input delay.
-- ``u_link_east.cfg_*`` (-29 ps): the configuration bus from the control
-  block in the west link block reaches the east link block, 300 um away, in
-  one cycle.
-- ``u_walker.final_header_sum`` and ``u_walker.u_summary.result`` (-24 to
-  -11 ps).
-
-The test group's worst path runs from ``scan_en`` on the west edge to
-``u_lane2``, 560 um away, which the lane needs by 510 ps for its own scan
-enable tree. The scan enable tree of the east link block and the east lanes'
-``scan_out`` miss by up to 111 ps for the same reason.
+The top's worst paths after the stitch are in the walker's header capture
+(``u_walker.final_header_half``) and the builder's skid queue
+(``u_builder.u_payload.u_skid_fifo.head``), both about 16 ps short. The
+configuration bus to the east link block, which missed by 29 ps in the first
+placement, has a register stage on the way since run 2.
 
 Running it
 ----------
