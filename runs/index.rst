@@ -86,3 +86,14 @@ Hold, overflow and DRC are not judged before the clock tree and routing.
      - not run
      - 18,836 (synthesis)
      - `synthesis margin <003_synthesis_margin.rst>`_
+   * - 4
+     - 4e22cce
+     - rsc_lane
+     - routed, final views
+     - +135.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 2,652 (routed cells, sign-off)
+     - `lane routed <004_lane_routed.rst>`_
