@@ -20,14 +20,15 @@ the staging pairs as full-height walls around the core.*
 ## Status
 
 Trial netlist: the whole design at full size, synthesized and placed at
-1.0 GHz at both levels. Nothing is signed off yet. The clock trees,
-routing, hand-off views and the sign-off run of every level and mode are
-the next pass. Figures below come from commit dad5e75, run 3 in
+1.0 GHz at both levels, and the lane also routed with its hand-off views.
+Nothing is signed off yet. The top's clock tree and routing, the GDS and
+the whole sign-off run of every level and mode are the next pass. Figures below come from commit dad5e75, run 3 in
 [runs/](runs/index.rst), unless stated.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock, placed, SS with 5% OCV | 1.0 GHz, WNS no worse than -50 ps at placement | lane +40.8 ps, top -16.7 ps | run 3, flow timing, ideal clocks |
+| core clock, routed lane, sign-off | 1.0 GHz in func, shift and mbist at SS, TT and FF | setup +135 ps, hold +6.2 ps; routing, electrical and clock checks pass | run 4, sign-off with `--only` |
 | fabric clock | 500 MHz | met at placement (+276 ps) | run 2 (fab_clk paths unchanged since) |
 | scan shift | 100 MHz | not timed yet | |
 | receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, RTL, commit 7f693d8 |
