@@ -97,3 +97,14 @@ Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 2,652 (routed cells, sign-off)
      - `lane routed <004_lane_routed.rst>`_
+   * - 5
+     - 4e22cce
+     - rsc_lane
+     - whole sign-off
+     - +135.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 2,652 (routed cells, sign-off)
+     - `lane sign-off <005_lane_signoff.rst>`_
