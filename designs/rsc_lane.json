@@ -59,7 +59,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_single_flow_beats_per_kcycle",
+    "figure": "bench_lane_records_per_kcycle",
     "claimed": null
   },
   "lineage": {
