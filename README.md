@@ -21,8 +21,11 @@ the staging pairs as full-height walls around the core.*
 
 Trial netlist: the whole design at full size, synthesized and placed at
 1.0 GHz at both levels, and the lane also routed with its hand-off views.
-Nothing is signed off yet. The top's clock tree and routing, the GDS and
-the whole sign-off run of every level and mode are the next pass. Figures below come from commit dad5e75, run 3 in
+Nothing is signed off yet. The lane's whole sign-off run (run 5) passed
+every check but two: the mutation score, which is on the pending list, and
+the record of its figures, which a run with `--record` then wrote. The top's
+clock tree and routing, its GDS and its whole sign-off run are the next
+pass. Figures below come from commit dad5e75, run 3 in
 [runs/](runs/index.rst), unless stated.
 
 | target | specification | measured | from |
@@ -38,7 +41,8 @@ the whole sign-off run of every level and mode are the next pass. Figures below 
 | SLVT share | at most 35% of cells | lane 1.2%, top 3.1% | synthesis, run 3 |
 | lane utilization at start of placement | 54% | 54.0% | run 3, floorplan check |
 | outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 3 |
-| static IR drop at 1.25 x peak | top 2.0%, lane 0.4% per rail | top 1.42% (VDD), lane 0.15% | floorplan estimate from the plan's power figures, not sign-off |
+| static IR drop at 1.25 x peak | top 2.0%, lane 0.4% per rail | lane 0.373% (VDD), 0.288% (VSS) | lane: sign-off, run 5, on the lane bench's peak workload |
+| | | top 1.42% (VDD) | top: floorplan estimate from the plan's power figures, not sign-off |
 | cells | lane about 25,000; top about 16,000 of its own | lane 11,297; top 44,263 | synthesis, run 3 |
 
 Open items are listed with their reasons in [signoff/pending](signoff/pending).
