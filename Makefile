@@ -123,8 +123,17 @@ floorplan.scan := flow/scan_swap.tcl
 place.scan := flow/scan_stitch.tcl
 
 # The top's layout reads the lane's abstract and slow timing view from the
-# placed lane; sign-off reads the final views
+# placed lane up to placement, and the routed lane's views from the clock tree
+# on; sign-off reads the final views
 mirid_rsc.floorplan.inputs := $(mirid_rsc.views)
+mirid_rsc.final_views := $(BUILD)/rsc_lane/views/rsc_lane.lef $(foreach corner,slow fast,$(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib)
+mirid_rsc.cts.inputs := $(mirid_rsc.final_views)
+mirid_rsc.route.inputs := $(mirid_rsc.final_views)
+mirid_rsc.final.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/final.gds
+mirid_rsc.cts.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
+mirid_rsc.route.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
+mirid_rsc.final.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
+$(BUILD)/rsc_lane/final.gds: $(BUILD)/rsc_lane/final.odb ;
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/abstract/rsc_lane.lef ;))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;))
 
@@ -141,7 +150,7 @@ $(call stage_output,$(1),$(2)): $(BUILD)/$(1)/$(2).key
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) of $(1)"
 	@start=$$$$(date +%s); \
-	$($(1)_stage_env) $(PNR_CMD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	$($(1)_stage_env) $($(1).$(2).env) $(PNR_CMD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	test -f $$@ || { echo "flow/$(1)/$(2).tcl wrote no $$@"; exit 1; }; \
 	$(if $($(2).scan),$($(1)_stage_env) SCAN_DB=$$@ $(PNR_CMD) $($(2).scan) > $(BUILD)/$(1)/logs/$(2)_scan.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2)_scan.log; exit 1; };) \
 	echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s"

@@ -16,5 +16,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source constraints/mirid_rsc/ports.sdc
 
 # chain outputs
-# The tester reads scan_out only in shift mode. Here they follow functional flops, so we only bound them to one core_clk period.
-set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+# The tester reads scan_out only in shift mode. Here they follow functional flops that nothing outside reads, so
+# we bound them to half the shift period, as the flow does: the far lanes' chains end 600 um from the west edge.
+set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]

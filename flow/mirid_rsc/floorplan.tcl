@@ -65,7 +65,10 @@ set pair_x [list \
   [expr {$center_x1 - $link_block_width - $pair_width}]]
 foreach slice {0 1 2 3} {
   set west_x [expr {ceil([lindex $pair_x $slice] / $site_width) * $site_width}]
-  set east_x [expr {floor(([lindex $pair_x $slice] + $pair_width - $macro_width) / $site_width) * $site_width}]
+  # Bank 1 stands one site short of the pair's east end, because pairs 2 and 3
+  # (and 0 and 1) stand side by side, and macros 20 nm apart left their M4
+  # pin shapes closer than the spacing rule
+  set east_x [expr {(floor(([lindex $pair_x $slice] + $pair_width - $macro_width) / $site_width) - 1) * $site_width}]
   place_macro -macro_name [dict get $staging $slice 0] -location [list $west_x $macro_y] -orientation MY
   place_macro -macro_name [dict get $staging $slice 1] -location [list $east_x $macro_y] -orientation R0
 }
