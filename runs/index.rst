@@ -108,3 +108,14 @@ Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 2,652 (routed cells, sign-off)
      - `lane sign-off <005_lane_signoff.rst>`_
+   * - 6
+     - 4e22cce with the top's new stages
+     - mirid_rsc
+     - routed, GDS merged
+     - +63.7
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 1
+     - 90,223 cells with taps and macros
+     - `top routed <006_top_routed.rst>`_
