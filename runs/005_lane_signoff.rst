@@ -57,4 +57,6 @@ from this run, so its IR drop is counted with that margin.
 The two lines and the branch left uncovered are in the BIST engine (the stop
 of a run in progress). The five surviving mutants are in the aging scanner's
 slot search (three), its age window (one) and the BIST comparator (one).
-A run with ``--record`` follows to write the lane's row.
+The same run repeated with ``--record`` (28 minutes) ended SIGNOFF OPEN, with
+every check passing but the listed mutation score, and wrote the lane's
+figures into ``runs/signoff.csv``, which the sign-off command generates.

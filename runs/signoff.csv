@@ -1,0 +1,23 @@
+name,figure,value
+rsc_lane,bench_cycles,12063
+rsc_lane,bench_lane_aging_closes,753
+rsc_lane,bench_lane_aging_late_max_cycles,245
+rsc_lane,bench_lane_aging_race_appended,246
+rsc_lane,bench_lane_aging_race_reopened,436
+rsc_lane,bench_lane_bist_cycles,1285
+rsc_lane,bench_lane_records_held,7
+rsc_lane,bench_lane_records_per_kcycle,500
+rsc_lane,bench_lane_records_per_kcycle_late_credit,500
+rsc_lane,bench_lane_verdict_latency_cycles,5
+rsc_lane,cell_area_um2,2652.13
+rsc_lane,core_area_um2,8907.18
+rsc_lane,die_area_um2,9041.06
+rsc_lane,excepted_endpoints,0
+rsc_lane,exceptions,6
+rsc_lane,hold_slack_ns,0.006196
+rsc_lane,period_ns,1
+rsc_lane,power_mw,83.9906
+rsc_lane,setup_slack_ns,0.135265
+rsc_lane,synth_cells,11288
+rsc_lane,timed_endpoints,27834
+rsc_lane,wire_length_um,182712
