@@ -586,7 +586,11 @@ high.
      - TAP controller (to Test-Logic-Reset) and its BIST run request
 
 While ``core_rst_n`` is low, ``rx_tready``, ``dma_pld_tvalid`` and
-``dma_dsc_tvalid`` are 0, from the cycle it falls. While ``fab_rst_n`` is
+``dma_dsc_tvalid`` are 0, from the cycle it falls. ``rx_tready`` rises after
+the third rising edge of ``core_clk`` that follows the rise of
+``core_rst_n``, and ``ahb_hreadyout`` after the second rising edge of
+``fab_clk`` that follows the rise of ``fab_rst_n``, when the release meets
+the synchronizer's setup time. While ``fab_rst_n`` is
 low, ``ahb_hreadyout`` is 0. A core reset loses every frame in the ring and
 every open group. The valid bits of all slots are cleared, so no group
 continues across a reset. After the reset the walker discards beats up to
@@ -673,7 +677,12 @@ into ``core_clk`` and acts only while ``test_mode`` is 1. A rising edge of
 the request clears done and fail and starts all five engines, each running
 March C- over every word of its macros:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
-An engine sets done at the end and sets its fail bit on any mismatch. A
+An engine sets done at the end and sets its fail bit on any mismatch. With
+N words in each of its macros an engine sets done 10N + 2 ``core_clk``
+cycles after it starts (1,282 cycles for a lane, 2,562 for the staging
+buffer). ``BIST_STATUS`` reads done as 0 at any Capture-DR less than
+10N + 2 ``core_clk`` cycles after the Update-DR of ``BIST_RUN`` that raised
+the request, and as 1 at any Capture-DR more than 10N + 62 cycles after it. A
 falling request stops the engines and clears done. Done crosses to ``tck``
 through a synchronizer; fail is held data and is valid once done reads 1.
 BIST overwrites the macros and test mode loads the registers behind the

@@ -21,6 +21,17 @@ module mirid_rsc_tb;
   localparam bit [3:0] IR_BIST_RUN = 4'b0100;
   localparam bit [3:0] IR_BIST_STATUS = 4'b0101;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [15:0] TAP_PATTERN = 16'hB5A3;
+
+  // March C- takes ten cycles a word, and done follows two cycles after the last. A staging macro holds one
+  // bank of the ring.
+  localparam int LANE_BIST_CYCLES = 10 * FLOWS + 2;
+  localparam int STAGING_BIST_CYCLES = 10 * (RING_BEATS / 2) + 2;
+  localparam int BIST_LATENCY = 60;
+
+  // Rising edges of its own clock from a reset release to the rise of rx_tready or ahb_hreadyout
+  localparam int CORE_READY_EDGES = 3;
+  localparam int FAB_READY_EDGES = 2;
 
   typedef enum int {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -303,12 +314,13 @@ module mirid_rsc_tb;
     int lane = int'(group[GROUP_W-1:INDEX_W]);
     int index = int'(group[INDEX_W-1:0]);
     int found = model.find_descriptor(group);
+    longint earliest = aging_earliest(model.lanes[lane].updated[index], model.cfg, model.settings_first);
     descriptor_t expected;
 
     // an aging close may leave before the model's latest time for it
     if (found < 0 && beat0[11:9] == CAUSE_AGING && model.cfg.age_en && model.lanes[lane].open[index]
-        && cycle >= aging_earliest(model.lanes[lane].updated[index], model.cfg, model.settings_first)) begin
-      model.add_descriptor(lane, model.lanes[lane].age(index), model.lane_last_frame[lane] + 1);
+        && cycle >= earliest) begin
+      model.add_descriptor(lane, model.lanes[lane].age(index), model.aging_frames_needed(lane, earliest));
       found = model.find_descriptor(group);
     end
 
@@ -502,6 +514,8 @@ module mirid_rsc_tb;
 
   tap_state_t tap_state = TAP_RESET;
   bit tap_armed = 1'b0;
+  realtime tap_capture_time = 0.0;
+  realtime tap_update_time = 0.0;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
     case (state)
@@ -569,12 +583,14 @@ module mirid_rsc_tb;
       tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_capture_time = $realtime;
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], out);
       data_out[i] = out;
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_update_time = $realtime;
   endtask
 
   task automatic tap_instruction(bit [3:0] code);
@@ -584,6 +600,17 @@ module mirid_rsc_tb;
 
   task automatic tap_data(int length, bit [63:0] data_in, output bit [63:0] data_out);
     tap_shift(1'b0, length, data_in, data_out);
+  endtask
+
+  // A register of the given length passes tdi on after exactly that many shifts
+  task automatic tap_expect_length(bit [3:0] code, int length, bit [63:0] captured, string name);
+    bit [63:0] out;
+    bit [63:0] expected = captured | (64'(TAP_PATTERN) << length);
+    tap_instruction(code);
+    tap_data(length + 16, 64'(TAP_PATTERN), out);
+    if (out !== expected)
+      fail($sformatf("%s register with code %b: shifted out %h for %h, expected %h", name, code, out, TAP_PATTERN,
+                     expected));
   endtask
 
   task automatic tap_expect_idcode(string when);
@@ -601,6 +628,13 @@ module mirid_rsc_tb;
     failed = out[9:5];
     if ((failed & ~done) != 5'h0)
       fail($sformatf("BIST fail bit set without its done bit: done=%b fail=%b", done, failed));
+  endtask
+
+  // Only the done bits, which leave first
+  task automatic bist_poll(output bit [4:0] done);
+    bit [63:0] out;
+    tap_data(5, 64'h0, out);
+    done = out[4:0];
   endtask
 
   // Capture-DR of BIST_RUN reads back the request that the shift then replaces
@@ -760,6 +794,41 @@ module mirid_rsc_tb;
         fail($sformatf("counter %s %s: expected %0d, seen %0d", counter_name(i), when, model.counters[i], values[i]));
   endtask
 
+  // Word addresses of the register map, and what each reads at a quiet time after a snapshot
+  function automatic bit register_mapped(bit [9:0] word);
+    return word <= 10'h006 || word[9:3] == 7'h01;
+  endfunction
+
+  function automatic bit [31:0] register_value(bit [9:0] word);
+    case (word)
+      10'h000: return DESIGN_ID;
+      10'h001: return {30'h0, registers.age_en, registers.merge_en};
+      10'h002: return 32'(registers.timeout);
+      10'h003: return 32'(registers.cap_bytes);
+      10'h004: return 32'(registers.cap_segs);
+      default: return word[9:3] == 7'h01 ? model.counters[word[2:0]] : 32'h0;
+    endcase
+  endfunction
+
+  // Every mapped word and every word one address bit away from one, read, then the unmapped ones among them
+  // written with ones, then all read again
+  task automatic check_address_map();
+    bit words[bit [9:0]];
+    for (int word = 0; word < 16; word++)
+      if (register_mapped(10'(word))) begin
+        words[10'(word)] = 1'b1;
+        for (int b = 0; b < 10; b++)
+          words[10'(word) ^ (10'h1 << b)] = 1'b1;
+      end
+    foreach (words[word])
+      ahb_expect({word, 2'b00}, register_value(word), $sformatf("word %h", word));
+    foreach (words[word])
+      if (!register_mapped(word))
+        ahb_write({word, 2'b00}, 32'hFFFF_FFFF);
+    foreach (words[word])
+      ahb_expect({word, 2'b00}, register_value(word), $sformatf("word %h after writes to unmapped words", word));
+  endtask
+
   // Close every open group by aging, so that its descriptor is checked
   task automatic flush_groups();
     config_t saved = registers;
@@ -784,6 +853,27 @@ module mirid_rsc_tb;
 
   // Resets
 
+  // Each ready output is sampled half a period after every edge that follows the release
+  task automatic check_core_release();
+    for (int count = 1; count <= CORE_READY_EDGES; count++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (rx_tready !== (count == CORE_READY_EDGES))
+        fail($sformatf("rx_tready=%b after edge %0d of the core reset release, expected to rise after edge %0d",
+                       rx_tready, count, CORE_READY_EDGES));
+    end
+  endtask
+
+  task automatic check_fab_release();
+    for (int count = 1; count <= FAB_READY_EDGES; count++) begin
+      @(posedge fab_clk);
+      @(negedge fab_clk);
+      if (ahb_hreadyout !== (count == FAB_READY_EDGES))
+        fail($sformatf("ahb_hreadyout=%b after edge %0d of the fabric reset release, expected to rise after edge %0d",
+                       ahb_hreadyout, count, FAB_READY_EDGES));
+    end
+  endtask
+
   // Each reset moves a fraction of a period after an edge of its own clock, never on one
   task automatic core_reset(int cycles, bit wait_after = 1'b1);
     @(posedge core_clk);
@@ -794,6 +884,9 @@ module mirid_rsc_tb;
       @(posedge core_clk);
     #(core_period * real'(rng.range(1, 9)) / 10.0);
     core_rst_n = 1'b1;
+    fork
+      check_core_release();
+    join_none
     if (wait_after)
       after_core_reset();
   endtask
@@ -822,6 +915,9 @@ module mirid_rsc_tb;
     #(fab_period * real'(rng.range(1, 9)) / 10.0);
     fab_rst_n = 1'b1;
     registers = CONFIG_RESET;
+    fork
+      check_fab_release();
+    join_none
   endtask
 
   task automatic tap_reset(int cycles);
@@ -866,6 +962,7 @@ module mirid_rsc_tb;
           @(posedge core_clk);
         #(core_period * real'(rng.range(1, 9)) / 10.0);
         core_rst_n = 1'b1;
+        check_core_release();
       end
       begin
         repeat (2)
@@ -875,6 +972,7 @@ module mirid_rsc_tb;
           @(posedge fab_clk);
         #(fab_period * real'(rng.range(1, 9)) / 10.0);
         fab_rst_n = 1'b1;
+        check_fab_release();
       end
       begin
         repeat (2 + rng.range(0, 2))
@@ -1109,6 +1207,25 @@ module mirid_rsc_tb;
       send(a, segment);
     end
 
+    step("the urgent pointer enters the checksum with URG clear, one bit at a time");
+    a = make_flow(rng, 9'h0E4);
+    send(a, a.next(20));
+    for (int k = 0; k < 16; k++) begin
+      segment = a.next(20);
+      segment.urgent = 16'h1 << k;
+      send(a, segment);
+    end
+    for (int k = 0; k < 16; k++) begin
+      bytes_t frame;
+      int at = a.tcp_offset() + (k < 8 ? 19 : 18);
+      segment = a.next(20);
+      segment.urgent = 16'hA5C3;
+      frame = a.build(segment);
+      frame[at] ^= 8'h1 << (k % 8);
+      send_bytes(frame);
+      send(a, a.next(20));
+    end
+
     step("two flows on one slot, and flows that differ only outside the inner header");
     a = make_flow(rng, 9'h188);
     b = make_flow(rng, 9'h188);
@@ -1271,6 +1388,25 @@ module mirid_rsc_tb;
     send(a, a.next(1));
     send(a, a.next(39));
 
+    step("groups landing exactly on the byte cap in every lane, for two caps");
+    for (int lane = 0; lane < LANES; lane++) begin
+      a = make_flow(rng, lane * FLOWS + 21 + 9 * lane);
+      send(a, a.next(10));
+      send(a, a.next(20));
+      send(a, a.next(10));
+      send(a, a.next(39));
+      send(a, a.next(1));
+    end
+    wait_quiet();
+    configure(merging(16'd1500, 16'd64));
+    for (int lane = 0; lane < LANES; lane++) begin
+      a = make_flow(rng, lane * FLOWS + 77 - 5 * lane);
+      send(a, a.next(700));
+      send(a, a.next(800));
+      send(a, a.next(1499));
+      send(a, a.next(1));
+    end
+
     step("segment cap, and caps too small to open a group");
     wait_quiet();
     configure(merging(CAP_BYTES_MAX, 16'd3));
@@ -1343,6 +1479,66 @@ module mirid_rsc_tb;
     check_counters("after the aging checks");
     flush_groups();
     check_counters("after the aging flush");
+
+    step("a timeout with bit 7 set keeps groups that are updated in time, and closes idle ones");
+    value.age_en = 1'b1;
+    value.timeout = 15'h00A5;
+    configure(value);
+    foreach (idle_flows[i])
+      send(idle_flows[i], idle_flows[i].next(20));
+    foreach (busy_flows[i])
+      send(busy_flows[i], busy_flows[i].next(8));
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(5000);
+      foreach (busy_flows[i])
+        send(busy_flows[i], busy_flows[i].next(8));
+    end
+    wait_cycles(1500);
+    foreach (busy_flows[i])
+      send(busy_flows[i], busy_flows[i].next(8, FLAGS_ACK | FLAGS_PSH));
+    wait_quiet();
+
+    step("groups at every offset of a block, and lone groups at every offset between empty blocks");
+    value.timeout = 15'd16;
+    configure(value);
+    idle_flows.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int offset = 0; offset < 8; offset++) begin
+        idle_flows.push_back(make_flow(rng, lane * FLOWS + 24 + offset));
+        idle_flows.push_back(make_flow(rng, lane * FLOWS + 17 * offset));
+      end
+    foreach (idle_flows[i])
+      send(idle_flows[i], idle_flows[i].next(12));
+    wait_sent();
+    wait_cycles(64 * int'(value.timeout) + int'(AGING_LATE + AGING_SLACK));
+    wait_quiet();
+
+    step("idle groups above a group that keeps merging in the same block");
+    idle_flows.delete();
+    busy_flows.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_flows.push_back(make_flow(rng, lane * FLOWS + 30));
+      idle_flows.push_back(make_flow(rng, lane * FLOWS + 31));
+      for (int offset = 1; offset < 8; offset++) begin
+        busy_flows.push_back(make_flow(rng, lane * FLOWS + 16 * offset + offset - 1));
+        idle_flows.push_back(make_flow(rng, lane * FLOWS + 16 * offset + offset));
+      end
+    end
+    foreach (busy_flows[i])
+      send(busy_flows[i], busy_flows[i].next(8));
+    foreach (idle_flows[i])
+      send(idle_flows[i], idle_flows[i].next(12));
+    for (int round = 0; round < 5; round++) begin
+      wait_sent();
+      wait_cycles(300);
+      foreach (busy_flows[i])
+        send(busy_flows[i], busy_flows[i].next(8));
+    end
+    foreach (busy_flows[i])
+      send(busy_flows[i], busy_flows[i].next(8, FLAGS_ACK | FLAGS_PSH));
+    wait_quiet();
+    flush_groups();
+    check_counters("after the scanner checks");
   endtask
 
   task automatic test_backpressure();
@@ -1365,6 +1561,18 @@ module mirid_rsc_tb;
     wait_quiet();
     pld_ready_percent = 100;
     dsc_ready_percent = 100;
+
+    step("every lane in turn takes records while its verdicts wait for a slow payload stream");
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool.delete();
+      for (int i = 0; i < 6; i++)
+        pool.push_back(make_flow(rng, lane * FLOWS + 40 + 3 * (i % 4)));
+      pld_ready_percent = 30;
+      random_traffic(60, 60);
+      wait_quiet();
+    end
+    pld_ready_percent = 100;
+    make_pool(16, 10);
 
     step("an OPEN frame waits behind the close of its own group number");
     a = make_flow(rng, 9'h0AB);
@@ -1500,6 +1708,16 @@ module mirid_rsc_tb;
                        model.counters[i], after[i]));
     ahb_write(REG_SNAPSHOT, 32'h0);
     ahb_expect(REG_STATUS, 32'h0, "STATUS after writing SNAPSHOT with 0");
+
+    step("counters carry past 16 bits");
+    for (int i = 0; i < 32800; i++) begin
+      wait_room(16);
+      send_beat('1, 1'b1);
+    end
+    check_counters("after 32800 one-beat frames");
+
+    step("every word address one bit away from a mapped one, read and written");
+    check_address_map();
     flush_groups();
     check_counters("after the register checks");
   endtask
@@ -1749,6 +1967,8 @@ module mirid_rsc_tb;
     bit [4:0] done;
     bit [4:0] failed;
     int polls;
+    realtime started;
+    longint elapsed;
     configure(merging());
     make_pool(10, 10);
 
@@ -1767,6 +1987,13 @@ module mirid_rsc_tb;
         fail($sformatf("BYPASS with code %b: shifted out %h for 165", code, out[8:0]));
     end
 
+    step("each data register passes tdi on after exactly its own length");
+    tap_expect_length(IR_IDCODE, 32, 64'(TAP_IDCODE), "IDCODE");
+    tap_expect_length(IR_BYPASS, 1, 64'h0, "BYPASS");
+    tap_expect_length(IR_BIST_STATUS, 10, 64'h0, "BIST_STATUS");
+    tap_expect_length(IR_BIST_RUN, 1, 64'h0, "BIST_RUN");
+    bist_request(1'b0, 1'b0);
+
     step("BIST_RUN with test_mode low starts nothing and leaves traffic alone");
     fork
       random_traffic(50, 300);
@@ -1783,15 +2010,26 @@ module mirid_rsc_tb;
     flush_groups();
     check_counters("after BIST_RUN with test_mode 0");
 
-    step("every engine runs March C- to the end without a fault");
+    step("every engine runs March C- over all its words to the end without a fault");
     test_mode = 1'b1;
     bist_request(1'b1, 1'b0);
+    started = tap_update_time;
+    tap_instruction(IR_BIST_STATUS);
     polls = 0;
     do begin
-      tap_idle(50);
-      bist_status(done, failed);
+      bist_poll(done);
+      elapsed = longint'((tap_capture_time - started) / core_period);
+      for (int engine = 0; engine < 5; engine++) begin
+        int cycles = engine == 4 ? STAGING_BIST_CYCLES : LANE_BIST_CYCLES;
+        if (done[engine] && elapsed < cycles)
+          fail($sformatf("BIST engine %0d done %0d core cycles after the start, before its %0d cycles", engine,
+                         elapsed, cycles));
+        if (!done[engine] && elapsed > cycles + BIST_LATENCY)
+          fail($sformatf("BIST engine %0d not done %0d core cycles after the start", engine, elapsed));
+      end
       polls++;
-    end while (done !== 5'h1F && polls < 40);
+    end while (done !== 5'h1F && polls < 60);
+    bist_status(done, failed);
     if (done !== 5'h1F || failed !== 5'h0)
       fail($sformatf("BIST_STATUS after the run: done=%b fail=%b", done, failed));
 

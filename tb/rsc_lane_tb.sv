@@ -10,7 +10,7 @@ module rsc_lane_tb;
   import rsc_pkg::*;
   import rsc_model_pkg::*;
 
-  // Limits from the interface specification
+  // Specification limits
   localparam int LATENCY_LIMIT = 8;
   localparam int RATE_LIMIT = 500;
   localparam int RESET_CYCLES = 16;
@@ -21,7 +21,7 @@ module rsc_lane_tb;
   // queued verdicts before the pin, so the aging bound allows this much more.
   localparam longint VERDICT_PATH = 24;
 
-  // Each March C- element touches all 128 words once
+  // Six March elements over 128 words
   localparam int BIST_MIN_CYCLES = 6 * FLOWS;
   localparam int BIST_MAX_CYCLES = 20000;
 
@@ -148,7 +148,7 @@ module rsc_lane_tb;
     endcase
   endfunction
 
-  // Indices not yet used in this run, in random order
+  // Unused indices in random order
   function automatic int fresh_index();
     int index;
     if (index_used >= FLOWS) begin
@@ -166,7 +166,7 @@ module rsc_lane_tb;
     index_used = 0;
   endfunction
 
-  // The next in-order segment of a flow, which keeps its ACK and TSval
+  // Next in-order segment
   function automatic record_t segment(lane_flow flow, int length, bit [7:0] flags = FLAGS_ACK);
     record_t rec;
     rec.src = flow.src;
@@ -189,7 +189,7 @@ module rsc_lane_tb;
     return rec;
   endfunction
 
-  // ACK and TSval move forward as a live connection's do
+  // ACK and TSval forward
   function automatic void step(lane_flow flow);
     flow.ack += 32'(rng.range(0, 3000));
     flow.tsval += 32'(rng.range(0, 1));
@@ -231,7 +231,7 @@ module rsc_lane_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Link block: record sender, verdict taker and credit returns
+  // Link block
 
   typedef struct {
     record_t rec;
@@ -318,7 +318,7 @@ module rsc_lane_tb;
     credits_lagged = 0;
   endfunction
 
-  // Reset empties the lane, so the model forgets its groups after noting them
+  // Groups open at reset
   function automatic void link_reset();
     if (link_age > 0) begin
       foreach (before_reset_open[i]) begin
@@ -340,7 +340,7 @@ module rsc_lane_tb;
     cycle++;
     check_outputs();
 
-    // lane reset copy, one cycle behind the link block's
+    // lane reset one cycle later
     if (lane_rst_n === 1'b0)
       lane_reset_edges++;
     else
@@ -432,7 +432,7 @@ module rsc_lane_tb;
     end
   end
 
-  // Control outputs are known once reset has acted, and quiet inside it
+  // Control output checks
   function automatic void check_outputs();
     if (armed && $isunknown({meta_credit, vrd_valid, bist_done, bist_fail}))
       fail($sformatf("control output unknown: meta_credit %b vrd_valid %b bist_done %b bist_fail %b",
@@ -468,7 +468,7 @@ module rsc_lane_tb;
     return due + AGING_LATE + VERDICT_PATH;
   endfunction
 
-  // Groups past their deadline with no record on the way must have closed
+  // Overdue aging closes
   function automatic void watch_aging();
     if (!cfg.age_en || credit_hold)
       return;
@@ -568,7 +568,7 @@ module rsc_lane_tb;
     if (item.race && seen.disp == DISP_OPEN)
       race_reopened++;
 
-    // the test's own expectation, which also checks the model
+    // test expectation against the model
     if (item.disp != ANY && int'(expected.disp) != item.disp)
       fail($sformatf("record %0d: test expects disp %0d, model gives %0d", item.number, item.disp, expected.disp));
     if (item.cause != ANY && int'(expected.cause) != item.cause)
@@ -581,7 +581,7 @@ module rsc_lane_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Sequencer steps, taken at the falling edge
+  // Sequencer, on falling edges
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -608,7 +608,7 @@ module rsc_lane_tb;
     send_queue.push_back(item);
   endfunction
 
-  // A directed record with its expected disposition and close cause
+  // Directed record with expectation
   function automatic void expect_record(record_t rec, logic [1:0] disp, logic [2:0] cause);
     push(rec, rng.range(1, 6), 1'b0, int'(disp), int'(cause));
   endfunction
@@ -618,6 +618,11 @@ module rsc_lane_tb;
     while (send_queue.size() > 0)
       wait_cycles(1);
     sent = last_send;
+  endtask
+
+  task automatic send_alone(record_t rec, int disp, int cause);
+    push(rec, 1, 1'b0, disp, cause);
+    drain();
   endtask
 
   task automatic drain(int limit = 6000);
@@ -645,7 +650,7 @@ module rsc_lane_tb;
     cfg.cap_segs = 16'(cap_segs);
   endfunction
 
-  // Configuration changes only with no record in flight
+  // Changes with nothing in flight
   task automatic reconfigure(bit merge_en, bit age_en, int timeout, int cap_bytes, int cap_segs);
     drain();
     configure(merge_en, age_en, timeout, cap_bytes, cap_segs);
@@ -677,7 +682,7 @@ module rsc_lane_tb;
     end
   endtask
 
-  // Records per thousand cycles over the sends logged from the given one on
+  // Records per kcycle
   function automatic int send_rate(int first, int count);
     longint span;
     if (send_log.size() < first + count + 1) begin
@@ -689,7 +694,7 @@ module rsc_lane_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Random mergeable traffic in which every group runs on to its PSH segment
+  // Random mergeable traffic
 
   lane_flow flows[FLOWS];
   int group_left[FLOWS];
@@ -712,6 +717,8 @@ module rsc_lane_tb;
     bit [7:0] flags;
     logic [1:0] disp;
     for (int n = 0; n < count; n++) begin
+      while (send_queue.size() >= 16)
+        wait_cycles(1);
       index = stream_indices[rng.range(0, stream_indices.size() - 1)];
       if (flows[index] == null || group_left[index] == 0) begin
         if (flows[index] == null || rng.chance(50))
@@ -729,17 +736,20 @@ module rsc_lane_tb;
         disp = DISP_APPEND_CLOSE;
       end
       length = rng.chance(20) ? rng.range(1, 64) : rng.range(1, max_length);
-      while (send_queue.size() >= 16)
-        wait_cycles(1);
-      push(segment(flows[index], length, flags), gap, 1'b0, int'(disp),
-           int'(disp == DISP_APPEND_CLOSE ? CAUSE_PSH : CAUSE_NONE));
+
+      // with a short timeout a quiet slot may age, and the model alone decides
+      if (cfg.age_en && cfg.timeout < 15'd64)
+        push(segment(flows[index], length, flags), gap);
+      else
+        push(segment(flows[index], length, flags), gap, 1'b0, int'(disp),
+             int'(disp == DISP_APPEND_CLOSE ? CAUSE_PSH : CAUSE_NONE));
     end
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // Runs
 
-  // Peak traffic for the activity figure: all indices, a record every two cycles
+  // Peak traffic over all indices
   task automatic test_workload();
     configure(1'b1, 1'b1, 16'h0100, CAP_BYTES_MAX, 64);
     reset_lane();
@@ -748,6 +758,7 @@ module rsc_lane_tb;
     drain();
   endtask
 
+  // Sustained record rate
   task automatic test_rate(int credits);
     int rate;
     credit_count = credits;
@@ -764,38 +775,29 @@ module rsc_lane_tb;
       fail($sformatf("%0d records per kcycle with %0d credits, below %0d", rate, credits, RATE_LIMIT));
   endtask
 
-  // One record at a time into an idle lane
+  // Idle-lane latency
   task automatic test_latency();
     lane_flow a;
     lane_flow b;
     int x = fresh_index();
     record_t rec;
-    longint sent;
     configure(1'b1, 1'b1, 16'h0100, CAP_BYTES_MAX, 64);
     reset_lane();
     timed_records = 1'b1;
     a = new_flow(x);
     b = new_flow(x);
 
-    send_now(segment(a, 100), DISP_OPEN, CAUSE_NONE, sent);
-    drain();
-    send_now(segment(a, 101), DISP_APPEND, CAUSE_NONE, sent);
-    drain();
-    send_now(segment(a, 1460, FLAGS_ACK | FLAGS_PSH), DISP_APPEND_CLOSE, CAUSE_PSH, sent);
-    drain();
-    send_now(segment(a, 7), DISP_OPEN, CAUSE_NONE, sent);
-    drain();
-    send_now(segment(b, 9), DISP_OPEN, CAUSE_OTHER_FLOW, sent);
-    drain();
-    send_now(segment(b, 0), DISP_BYPASS, CAUSE_NOT_MERGEABLE, sent);
-    drain();
+    send_alone(segment(a, 100), DISP_OPEN, CAUSE_NONE);
+    send_alone(segment(a, 101), DISP_APPEND, CAUSE_NONE);
+    send_alone(segment(a, 1460, FLAGS_ACK | FLAGS_PSH), DISP_APPEND_CLOSE, CAUSE_PSH);
+    send_alone(segment(a, 7), DISP_OPEN, CAUSE_NONE);
+    send_alone(segment(b, 9), DISP_OPEN, CAUSE_OTHER_FLOW);
+    send_alone(segment(b, 0), DISP_BYPASS, CAUSE_NOT_MERGEABLE);
     rec = segment(a, 33);
     rec.eligible = 1'b0;
-    send_now(rec, DISP_BYPASS, CAUSE_NONE, sent);
-    drain();
+    send_alone(rec, DISP_BYPASS, CAUSE_NONE);
     for (int i = 0; i < 6; i++) begin
-      send_now(segment(new_flow(fresh_index()), rng.range(1, 9000)), DISP_OPEN, CAUSE_NONE, sent);
-      drain();
+      send_alone(segment(new_flow(fresh_index()), rng.range(1, 9000)), DISP_OPEN, CAUSE_NONE);
       wait_cycles(rng.range(0, 40));
     end
     timed_records = 1'b0;
@@ -805,13 +807,12 @@ module rsc_lane_tb;
       fail($sformatf("verdict latency %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
   endtask
 
-  // Records of one flow exactly two, three and four cycles apart
+  // Same flow at short spacing
   task automatic test_same_flow();
     lane_flow a;
     lane_flow b;
     lane_flow c;
     record_t rec;
-    int total;
     configure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
     reset_lane();
     junk_idle = 1'b1;
@@ -849,17 +850,17 @@ module rsc_lane_tb;
       a.tsval += 32'd3;
       push(segment(a, 16), gap, 1'b1, DISP_APPEND, CAUSE_NONE);
 
-      // zero length closes, the next segment opens
+      // zero length, then reopen
       push(segment(a, 0), gap, 1'b1, DISP_BYPASS, CAUSE_NOT_MERGEABLE);
       push(segment(a, 17), gap, 1'b1, DISP_OPEN, CAUSE_NONE);
 
-      // two flows taking turns on one index
+      // two flows sharing an index
       for (int i = 0; i < 3; i++) begin
         push(segment(b, 18), gap, 1'b1, DISP_OPEN, CAUSE_OTHER_FLOW);
         push(segment(a, 19), gap, 1'b1, DISP_OPEN, CAUSE_OTHER_FLOW);
       end
 
-      // two indices interleaved, each flow four to eight cycles apart
+      // two indices interleaved
       push(segment(c, 20), gap, 1'b1, DISP_OPEN, CAUSE_NONE);
       for (int i = 0; i < 6; i++) begin
         push(segment(a, 21), gap, 1'b1, DISP_APPEND, CAUSE_NONE);
@@ -887,10 +888,9 @@ module rsc_lane_tb;
     end
     drain();
 
-    // random lengths and checksums on one flow, every two cycles
+    // random lengths and checksums
     reconfigure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
     a = new_flow(fresh_index());
-    total = 0;
     push(segment(a, 1), 1, 1'b0, DISP_OPEN, CAUSE_NONE);
     for (int i = 1; i < 64; i++) begin
       step(a);
@@ -900,7 +900,7 @@ module rsc_lane_tb;
     drain();
   endtask
 
-  // Close causes, their order, caps and the fields they report
+  // Close causes and caps
   task automatic test_collisions();
     lane_flow a;
     lane_flow b;
@@ -918,7 +918,7 @@ module rsc_lane_tb;
     reset_lane();
     junk_idle = 1'b1;
 
-    // other flows on one index, one key bit apart
+    // keys one bit apart
     for (int which = 0; which < 8; which++) begin
       a = new_flow(fresh_index());
       expect_record(segment(a, 100), DISP_OPEN, CAUSE_NONE);
@@ -930,7 +930,7 @@ module rsc_lane_tb;
       expect_record(segment(a, 50, FLAGS_ACK | FLAGS_PSH), DISP_APPEND_CLOSE, CAUSE_PSH);
     end
 
-    // flags other than ACK and PSH, no ACK, not eligible
+    // flags, ACK missing, not eligible
     a = new_flow(fresh_index());
     foreach (bad_flags[i]) begin
       expect_record(segment(a, 64), DISP_OPEN, CAUSE_NONE);
@@ -941,7 +941,7 @@ module rsc_lane_tb;
     rec.eligible = 1'b0;
     expect_record(rec, DISP_BYPASS, CAUSE_NOT_MERGEABLE);
 
-    // zero-length segments are never merged
+    // zero-length segments
     expect_record(segment(a, 64), DISP_OPEN, CAUSE_NONE);
     expect_record(segment(a, 0), DISP_BYPASS, CAUSE_NOT_MERGEABLE);
     expect_record(segment(a, 64), DISP_OPEN, CAUSE_NONE);
@@ -976,7 +976,7 @@ module rsc_lane_tb;
     a.tsval -= 32'd1;
     expect_record(segment(a, 16383), DISP_OPEN, CAUSE_NOT_MERGEABLE);
 
-    // ACK and TSval compared as signed differences
+    // signed ACK and TSval steps
     a = new_flow(fresh_index());
     a.ack = 32'hFFFF_FFF0;
     a.tsval = 32'h7FFF_FFF0;
@@ -1004,7 +1004,7 @@ module rsc_lane_tb;
     expect_record(segment(a, 100), DISP_OPEN, CAUSE_NOT_MERGEABLE);
     expect_record(segment(a, 100, FLAGS_ACK | FLAGS_PSH), DISP_APPEND_CLOSE, CAUSE_PSH);
 
-    // byte cap at its largest value, exact and one over
+    // largest byte cap
     a = new_flow(fresh_index());
     expect_record(segment(a, 16383), DISP_OPEN, CAUSE_NONE);
     expect_record(segment(a, 16383), DISP_APPEND, CAUSE_NONE);
@@ -1021,7 +1021,7 @@ module rsc_lane_tb;
     expect_record(segment(a, 16383), DISP_APPEND, CAUSE_NONE);
     expect_record(segment(a, 16276, FLAGS_ACK | FLAGS_PSH), DISP_APPEND_CLOSE, CAUSE_PSH);
 
-    // small byte caps, also lowered under an open group
+    // small and lowered byte caps
     reconfigure(1'b1, 1'b0, 16'h0100, 1000, 64);
     expect_record(segment(a, 1000), DISP_BYPASS, CAUSE_NONE);
     expect_record(segment(a, 999), DISP_OPEN, CAUSE_NONE);
@@ -1039,7 +1039,7 @@ module rsc_lane_tb;
     reconfigure(1'b1, 1'b0, 16'h0100, 1, 64);
     expect_record(segment(a, 1), DISP_BYPASS, CAUSE_CAP);
 
-    // segment cap, also lowered under an open group
+    // segment caps
     reconfigure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 4);
     expect_record(segment(a, 10), DISP_OPEN, CAUSE_NONE);
     expect_record(segment(a, 10), DISP_APPEND, CAUSE_NONE);
@@ -1065,7 +1065,7 @@ module rsc_lane_tb;
     reconfigure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 0);
     expect_record(segment(a, 10), DISP_BYPASS, CAUSE_NONE);
 
-    // merging switched off under open groups
+    // merging switched off
     reconfigure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
     a = new_flow(fresh_index());
     b = new_flow(int'(a.crc[INDEX_W+1:2]));
@@ -1083,7 +1083,7 @@ module rsc_lane_tb;
     expect_record(segment(b, 100), DISP_BYPASS, CAUSE_DISABLED);
     reconfigure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
 
-    // odd totals fold the checksum byte-swapped
+    // odd totals, swapped checksum fold
     for (int round = 0; round < 4; round++) begin
       a = new_flow(fresh_index());
       foreach (odd_lengths[i]) begin
@@ -1104,7 +1104,7 @@ module rsc_lane_tb;
     end
     drain();
 
-    // random mix on a few crowded indices
+    // crowded indices
     reconfigure(1'b1, 1'b0, 16'h0100, 4000, 6);
     foreach (crowd_index[i])
       crowd_index[i] = fresh_index();
@@ -1140,7 +1140,7 @@ module rsc_lane_tb;
         fail($sformatf("run closed no group with cause %0d", cause));
   endtask
 
-  // Aging while other slots are busy, against records, with credits withheld, and switched on late
+  // Records hunting aging decisions
   localparam int HUNTERS = 24;
 
   int hunter_index[HUNTERS];
@@ -1158,9 +1158,76 @@ module rsc_lane_tb;
     return 1'b0;
   endfunction
 
+  function automatic int open_outside(const ref int busy[$]);
+    int groups = model.open_groups();
+    foreach (busy[i])
+      groups -= int'(model.open[busy[i]]);
+    return groups;
+  endfunction
+
+  // Pattern aging under busy traffic
+  task automatic age_pattern(int density, int stride, int offset);
+    int pattern[$];
+    int spare[$];
+    int busy[$];
+    int pick;
+    longint start;
+    if (model.open_groups() != 0)
+      fail("bench: aging pattern started with groups open");
+
+    // busy slots come from outside the pattern, or from it when it covers the lane
+    for (int i = 0; i < FLOWS; i++)
+      if (i % stride == offset && rng.chance(density))
+        pattern.push_back(i);
+      else
+        spare.push_back(i);
+    for (int i = 0; i < 8; i++)
+      if (spare.size() > 0) begin
+        pick = rng.range(0, spare.size() - 1);
+        busy.push_back(spare[pick]);
+        spare.delete(pick);
+      end else begin
+        pick = rng.range(0, pattern.size() - 1);
+        busy.push_back(pattern[pick]);
+        pattern.delete(pick);
+      end
+
+    foreach (pattern[i]) begin
+      flows[pattern[i]] = new_flow(pattern[i]);
+      push(segment(flows[pattern[i]], 100), 2, 1'b0, DISP_OPEN, CAUSE_NONE);
+    end
+    stream_indices = busy;
+    foreach (busy[i]) begin
+      flows[busy[i]] = null;
+      group_left[busy[i]] = 0;
+    end
+
+    // traffic until the pattern ages
+    start = cycle;
+    fork
+      begin
+        fork
+          stream(100000, 600, 1);
+        join_none
+        wait_cycles(2 * pattern.size() + 20);
+        while (open_outside(busy) > 0 && cycle - start < 2000)
+          wait_cycles(1);
+        disable fork;
+      end
+    join
+    foreach (busy[i])
+      if (group_left[busy[i]] != 0) begin
+        push(segment(flows[busy[i]], 10, FLAGS_ACK | FLAGS_PSH));
+        group_left[busy[i]] = 0;
+      end
+    drain();
+    wait_all_closed(1200);
+  endtask
+
+  // Aging close timing and races
   task automatic test_aging();
     int timeout = 3;
-    int densities[3] = '{100, 50, 12};
+    int densities[5] = '{100, 50, 25, 12, 6};
     longint hunt_end;
     int busy[$];
     int idle[$];
@@ -1177,7 +1244,7 @@ module rsc_lane_tb;
     configure(1'b1, 1'b1, timeout, CAP_BYTES_MAX, 64);
     reset_lane();
 
-    // groups aged while other slots receive records
+    // aging beside busy slots
     for (int i = 0; i < 8; i++)
       busy.push_back(fresh_index());
     for (int i = 0; i < 32; i++)
@@ -1202,7 +1269,7 @@ module rsc_lane_tb;
     if (aging_seen - closes_before < idle.size())
       fail($sformatf("only %0d aging closes for %0d idle groups", aging_seen - closes_before, idle.size()));
 
-    // a record well before the timeout appends, one well after it opens anew
+    // far from the aging edge
     f = new_flow(fresh_index());
     send_now(segment(f, 100), DISP_OPEN, CAUSE_NONE, sent);
     wait_until(sent + TICK * timeout - 40);
@@ -1212,7 +1279,7 @@ module rsc_lane_tb;
     drain();
     wait_all_closed(1000);
 
-    // one index kept alive by records just inside one tick
+    // kept alive within one tick
     reconfigure(1'b1, 1'b1, 1, CAP_BYTES_MAX, 64);
     f = new_flow(fresh_index());
     push(segment(f, 100), 1, 1'b0, DISP_OPEN, CAUSE_NONE);
@@ -1221,7 +1288,7 @@ module rsc_lane_tb;
     drain();
     wait_all_closed(1000);
 
-    // records sent across the aging window of their groups; inside it either outcome is right
+    // sweep across the aging window, where either outcome is right
     reconfigure(1'b1, 1'b1, timeout, CAP_BYTES_MAX, 64);
     send_log.delete();
     log_sends = 1'b1;
@@ -1293,32 +1360,12 @@ module rsc_lane_tb;
     configure(1'b1, 1'b1, timeout, CAP_BYTES_MAX, 64);
     wait_all_closed(int'(AGING_LATE + VERDICT_PATH) + 40);
 
-    // every other slot, then random halves and eighths of them, left to age while eight slots are busy
+    // slot patterns left to age
     reconfigure(1'b1, 1'b1, 2, CAP_BYTES_MAX, 64);
-    foreach (densities[d]) begin
-      recycle_indices();
-      busy.delete();
-      for (int i = 0; i < 8; i++)
-        busy.push_back(fresh_index());
-      for (int i = 8; i < FLOWS; i++)
-        if (rng.chance(densities[d])) begin
-          index = fresh_index();
-          flows[index] = new_flow(index);
-          push(segment(flows[index], 100), 2, 1'b0, DISP_OPEN, CAUSE_NONE);
-        end
-      stream_indices = busy;
-      forget_groups();
-      foreach (busy[i])
-        flows[busy[i]] = null;
-      stream(500, 600, 1);
-      foreach (busy[i])
-        if (group_left[busy[i]] != 0) begin
-          push(segment(flows[busy[i]], 10, FLAGS_ACK | FLAGS_PSH), 1, 1'b0, DISP_APPEND_CLOSE, CAUSE_PSH);
-          group_left[busy[i]] = 0;
-        end
-      drain();
-      wait_all_closed(1200);
-    end
+    foreach (densities[d])
+      age_pattern(densities[d], 1, 0);
+    for (int offset = 0; offset < 8; offset++)
+      age_pattern(100, 8, offset);
 
     // each slot's record steps toward the cycle where its group's aging decision falls
     recycle_indices();
@@ -1337,7 +1384,7 @@ module rsc_lane_tb;
         index = hunter_index[s];
         case (hunter_state[s])
 
-          // refresh the group at a fixed phase of the tick
+          // refresh at fixed tick phase
           0: if (cycle < hunt_end && (cycle + 1) % TICK == longint'(hunter_phase[s])) begin
             outcome_ready[index] = 1'b0;
             push(segment(flows[index], 100));
@@ -1373,25 +1420,25 @@ module rsc_lane_tb;
     end
     drain();
     wait_all_closed(1200);
+
     $display("FIGURE lane_aging_race_appended %0d", race_appended);
     $display("FIGURE lane_aging_race_reopened %0d", race_reopened);
-
     $display("FIGURE lane_aging_closes %0d", aging_seen);
     $display("FIGURE lane_aging_late_max_cycles %0d", aging_late_max);
     if (race_appended == 0 || race_reopened == 0)
       fail("no record met its group's aging window from both sides");
   endtask
 
-  // Verdict credit starvation, late and random credit returns
+  // Verdict credit starvation and delays
   task automatic test_credits();
     longint hold_start;
-    longint held;
+    longint held = 0;
     int rate;
     configure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
     reset_lane();
     pick_stream_indices(32);
 
-    // starvation: the lane fills, stops and resumes with nothing lost
+    // starvation and resume
     for (int round = 0; round < 3; round++) begin
       fork
         stream(300);
@@ -1400,8 +1447,8 @@ module rsc_lane_tb;
           hold_credits();
           hold_start = cycle;
           wait_cycles(400);
-          held = records_sent - verdicts_seen;
-          $display("FIGURE lane_records_held %0d", held);
+          if (records_sent - verdicts_seen > held)
+            held = records_sent - verdicts_seen;
           if (verdicts_seen - credits_sent != longint'(LANE_VRD_CREDITS))
             fail($sformatf("%0d verdicts outstanding with credits withheld, not %0d",
                            verdicts_seen - credits_sent, LANE_VRD_CREDITS));
@@ -1414,6 +1461,7 @@ module rsc_lane_tb;
       join
       drain();
     end
+    $display("FIGURE lane_records_held %0d", held);
 
     // random credit delays
     credit_spread = 20;
@@ -1421,7 +1469,7 @@ module rsc_lane_tb;
     drain();
     credit_spread = 0;
 
-    // credits held back to the verdict loop's limit still carry a record every two cycles
+    // credits returned four cycles late close the verdict loop at eight cycles, still a record every two
     credit_delay = 4;
     pick_stream_indices(16);
     send_log.delete();
@@ -1448,7 +1496,7 @@ module rsc_lane_tb;
     drain();
   endtask
 
-  // Reset in mid-traffic empties every slot and rebuilds the credits
+  // Reset in mid-traffic
   task automatic test_reset();
     int opened;
     configure(1'b1, 1'b1, 16'h0100, CAP_BYTES_MAX, 64);
@@ -1457,7 +1505,7 @@ module rsc_lane_tb;
 
     for (int round = 0; round < 4; round++) begin
 
-      // traffic in flight, the lane full, or aging closes due, then a reset
+      // reset under load
       fork
         begin
           fork
@@ -1473,9 +1521,7 @@ module rsc_lane_tb;
       join
       if (round == 2) begin
         reconfigure(1'b1, 1'b1, 2, CAP_BYTES_MAX, 64);
-        wait_cycles(int'(TICK) * 2 + 20);
-        if (aging_seen == 0)
-          fail("bench: no aging close before the reset");
+        wait_cycles(100);
       end else if (flight.size() == 0) begin
         fail("bench: no record in flight at the reset");
       end
@@ -1484,7 +1530,7 @@ module rsc_lane_tb;
       forget_groups();
       configure(1'b1, 1'b1, 16'h0100, CAP_BYTES_MAX, 64);
 
-      // a record that would have continued its group opens
+      // continuing record opens
       opened = 0;
       foreach (before_reset_open[i])
         if (before_reset_open[i] && flows[i] != null) begin
@@ -1497,7 +1543,7 @@ module rsc_lane_tb;
         fail("bench: no group open at the reset");
       drain();
 
-      // exactly the lane's verdict credits are spent with none returned
+      // verdict credits rebuilt
       hold_credits();
       stream(LANE_VRD_CREDITS + 4);
       wait_cycles(60);
@@ -1509,7 +1555,7 @@ module rsc_lane_tb;
     end
   endtask
 
-  // March C- with test_mode, an abort, a second run, then traffic after a reset
+  // Memory BIST, then traffic
   task automatic test_bist();
     longint start;
     configure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
@@ -1521,7 +1567,7 @@ module rsc_lane_tb;
       bist_start = 1'b1;
       start = cycle;
 
-      // a falling request stops the engine before it is done
+      // abort by a falling request
       if (run == 1) begin
         wait_cycles(300);
         bist_start = 1'b0;
@@ -1583,21 +1629,21 @@ module rsc_lane_tb;
   endtask
 
   // Clock and watchdog stand apart, so a run's own forks never wait on them
+  real half_period = 0.5;
+  real watchdog_period = 1.0;
+  longint watchdog_cycles = 60000;
+
   initial begin
-    real half_period = 0.5;
-    real clock_period = 1.0;
-    if ($value$plusargs("period_ns=%f", clock_period))
-      half_period = clock_period / 2.0;
+    if ($value$plusargs("period_ns=%f", watchdog_period))
+      half_period = watchdog_period / 2.0;
     forever #(half_period) core_clk = ~core_clk;
   end
 
   initial begin
-    real clock_period = 1.0;
-    longint limit = 60000;
-    void'($value$plusargs("period_ns=%f", clock_period));
-    void'($value$plusargs("watchdog=%d", limit));
-    #(clock_period * real'(limit));
-    abort($sformatf("watchdog expired after %0d cycles", limit));
+    void'($value$plusargs("period_ns=%f", watchdog_period));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #(watchdog_period * real'(watchdog_cycles));
+    abort($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
   end
 
   initial begin

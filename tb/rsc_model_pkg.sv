@@ -314,6 +314,7 @@ package rsc_model_pkg;
     int options;
     int defect;
     bit [31:0] fill;
+    bit [15:0] urgent;
   } segment_t;
 
   // A tunneled TCP flow and its frame builder
@@ -332,6 +333,11 @@ package rsc_model_pkg;
     bit [31:0] ack;
     bit [31:0] tsval;
     bit [15:0] window;
+
+    // Offset of the inner TCP header in this flow's frames
+    function int tcp_offset();
+      return INNER_ETHERNET + 4 * option_words + 54;
+    endfunction
 
     function bit [31:0] hash();
       return flow_hash(outer_src, outer_dst, udp_sport, vni, src, dst, sport, dport);
@@ -355,6 +361,7 @@ package rsc_model_pkg;
       segment.options = OPTIONS_TIMESTAMP;
       segment.defect = DEFECT_NONE;
       segment.fill = seq ^ {sport, dport} ^ 32'h5A5A_0001;
+      segment.urgent = 16'h0;
       seq += 32'(pld_length);
       return segment;
     endfunction
@@ -451,7 +458,8 @@ package rsc_model_pkg;
       append(frame, 128'({4'(data_offset), 4'h0}), 1);
       append(frame, 128'(segment.flags), 1);
       append(frame, 128'(segment.window), 2);
-      append(frame, 128'h0, 4);
+      append(frame, 128'h0, 2);
+      append(frame, 128'(segment.urgent), 2);
       case (segment.options)
         OPTIONS_TIMESTAMP: begin
           append(frame, 128'h0101_080A, 4);
@@ -750,7 +758,8 @@ package rsc_model_pkg;
     pld_beat_t pld[$];
     descriptor_t dsc[$];
     int frames;
-    int lane_last_frame[LANES];
+    int lane_frames[LANES][$];
+    longint lane_times[LANES][$];
     int lane_set[LANES];
     bit lane_aging_set[LANES];
     int closes[1 << GROUP_W];
@@ -774,7 +783,8 @@ package rsc_model_pkg;
     function void core_reset(longint now);
       foreach (lanes[i]) begin
         lanes[i].reset();
-        lane_last_frame[i] = -1;
+        lane_frames[i].delete();
+        lane_times[i].delete();
         lane_aging_set[i] = 1'b0;
         lane_set[i] = 0;
       end
@@ -829,6 +839,15 @@ package rsc_model_pkg;
         counters[COUNT_AGING]++;
     endfunction
 
+    // An aging close waits for the frames its lane judged before it. A record can reach the lane after the model
+    // saw its frame, so only frames that arrived before the close's earliest time are certain to be among them.
+    function int aging_frames_needed(int lane, longint earliest);
+      for (int i = lane_frames[lane].size() - 1; i >= 0; i--)
+        if (lane_times[lane][i] < earliest)
+          return lane_frames[lane][i] + 1;
+      return 0;
+    endfunction
+
     // Aging closes due in one lane by this time, returning the number of groups still undecided
     function int age_lane(int lane, longint now, int record_index);
       int undecided = 0;
@@ -839,7 +858,8 @@ package rsc_model_pkg;
         if (!lanes[lane].open[i])
           continue;
         if (now > aging_latest(updated, cfg, settings_last)) begin
-          add_descriptor(lane, lanes[lane].age(i), lane_last_frame[lane] + 1);
+          int frames_needed = aging_frames_needed(lane, aging_earliest(updated, cfg, settings_first));
+          add_descriptor(lane, lanes[lane].age(i), frames_needed);
         end else if (now >= aging_earliest(updated, cfg, settings_first)) begin
           undecided++;
           if (i == record_index)
@@ -942,7 +962,8 @@ package rsc_model_pkg;
         if (v.close_prev && undecided > 0)
           problems.push_back($sformatf("bench timing: a close in lane %0d meets %0d undecided aging closes", lane, undecided));
         disp_seen[v.disp]++;
-        lane_last_frame[lane] = ordinal;
+        lane_frames[lane].push_back(ordinal);
+        lane_times[lane].push_back(now);
         user.group = {2'(lane), 7'(index)};
         user.pld_offset = 8'(parse.pld_offset);
         case (v.disp)
@@ -1021,6 +1042,7 @@ package rsc_model_pkg;
     record_t second;
     verdict_t verdict;
     config_t cfg = CONFIG_RESET;
+    int urgent_at;
 
     // CRC-32 and ones' complement sums of known inputs
     text = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -1054,8 +1076,20 @@ package rsc_model_pkg;
     parse = parse_frame(frame);
     failures += model_expect(parse.parsed && !parse.rec.eligible, "wrong TCP checksum");
 
-    // no timestamp option
+    // the urgent pointer is summed even with URG clear
     segment.defect = DEFECT_NONE;
+    segment.urgent = 16'h0800;
+    urgent_at = flow.tcp_offset() + 18;
+    frame = flow.build(segment);
+    parse = parse_frame(frame);
+    failures += model_expect(parse.parsed && parse.rec.eligible && get16(frame, urgent_at) == 16'h0800,
+                       "urgent pointer with URG clear");
+    frame[urgent_at] ^= 8'h08;
+    parse = parse_frame(frame);
+    failures += model_expect(parse.parsed && !parse.rec.eligible, "urgent pointer changed after the checksum");
+    segment.urgent = 16'h0;
+
+    // no timestamp option
     segment.options = OPTIONS_NONE;
     frame = flow.build(segment);
     parse = parse_frame(frame);
