@@ -38,6 +38,7 @@ pass. Figures below come from commit dad5e75, run 3 in
 | one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, RTL, commit 7f693d8 |
 | lane rate | one record every 2 cycles with 2 credits and at depth 4 | 500 records per 1000 cycles in both | lane bench `test=rate_depth2`, `test=rate`, RTL, commit 7f693d8 |
 | verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, RTL, commit 7f693d8 |
+| mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 20 of 20; lane 28 of 30 and 19 of 20 | CI on a clean clone, commit e01de33 |
 | SLVT share | at most 35% of cells | lane 1.2%, top 3.1% | synthesis, run 3 |
 | lane utilization at start of placement | 54% | 54.0% | run 3, floorplan check |
 | outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 3 |
@@ -45,7 +46,11 @@ pass. Figures below come from commit dad5e75, run 3 in
 | | | top 1.42% (VDD) | top: floorplan estimate from the plan's power figures, not sign-off |
 | cells | lane about 25,000; top about 16,000 of its own | lane 11,297; top 44,263 | synthesis, run 3 |
 
-Open items are listed with their reasons in [signoff/pending](signoff/pending).
+CI (`make test`, 16 minutes on a clean clone at commit e01de33) passes all
+nine steps: lint, bench and mutants of both levels, the lane's placement
+checks, equivalence of its synthesized and placed netlists, early sign-off
+of both levels, and the lane's floorplan check. Open items are listed with
+their reasons in [signoff/pending](signoff/pending).
 The top is well over its cell estimate (see [run 1](runs/001_trial_netlist.rst));
 the lane is under it, even at the largest queue depth.
 
