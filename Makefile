@@ -62,7 +62,7 @@ mirid_rsc.views := $(BUILD)/rsc_lane/abstract/rsc_lane.lef $(BUILD)/rsc_lane/abs
 EQUIV_HOLD := scan_en=0
 EQUIV_SCAN_PORTS := scan_out
 
-.PHONY: all lint test ci signoff sizing FORCE
+.PHONY: all lint test ci signoff sizing handoff FORCE
 all: $(foreach level,$(LEVELS),$(level)-place)
 
 # Stage keys: a hash of what the stage reads, rewritten only when it changes,
@@ -105,7 +105,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 # writes its own. The scan flops are swapped into the saved floorplan, and the
 # chains stitched into the saved placement.
 rsc_lane.stages := $(STAGES) ir abstract views
-mirid_rsc.stages := $(STAGES) ir crossing
+mirid_rsc.stages := $(STAGES) ir crossing views
 floorplan.previous := synth.v
 place.previous := floorplan.odb
 cts.previous := place.odb
@@ -133,6 +133,8 @@ mirid_rsc.final.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/final.gds
 mirid_rsc.cts.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.route.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.final.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
+mirid_rsc.views.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/views/rsc_lane_typical.lib
+mirid_rsc.views.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 $(BUILD)/rsc_lane/final.gds: $(BUILD)/rsc_lane/final.odb ;
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/abstract/rsc_lane.lef ;))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;))
@@ -219,6 +221,14 @@ rsc_lane-early: $(BUILD)/rsc_lane/place.odb
 
 mirid_rsc-early: $(BUILD)/mirid_rsc/synth.v $(foreach corner,slow typical fast,$(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib)
 	signoff run signoff/mirid_rsc.toml --early $< -D lane_views=$(BUILD)/rsc_lane/abstract --out $(BUILD)/signoff/mirid_rsc-early
+
+# Hand-off views of both levels: stream, abstract, timing views and parasitics
+# of each corner, netlist and constraints, under BUILD/LEVEL/views
+handoff: $(foreach level,$(LEVELS),$(level)-views)
+
+# The top's IR feed points, at the bumps, for sign-off's [power] table
+signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
+	cp $(BUILD)/mirid_rsc/ir/sources.toml $@
 
 # Whole sign-off of every level from its final layout, the lane first
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)

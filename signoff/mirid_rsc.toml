@@ -1,4 +1,4 @@
-include = "signoff/mirid_rsc.limits.toml"
+include = ["signoff/mirid_rsc.limits.toml", "signoff/mirid_rsc.sources.toml"]
 design = "design.json"
 
 # The lane's final views; early checks of the top read those of the placed lane

@@ -1,4 +1,5 @@
-# Lane abstract and timing views for the top, from the final layout
+# Lane abstract, timing views and parasitics for the top, from the final
+# layout, with its netlist, constraints and stream for hand-off
 
 source flow/rsc_lane/settings.tcl
 set views_dir $build_dir/views
@@ -13,6 +14,8 @@ if {![info exists ::env(VIEW_CORNER)]} {
   source flow/common.tcl
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/rsc_lane.lef
+  file copy -force $build_dir/final.v $views_dir/rsc_lane.v
+  file copy -force $build_dir/final.gds $views_dir/rsc_lane.gds
 
   set threads 4
   if {[info exists ::env(THREADS)]} {
@@ -35,8 +38,13 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
   # Extracted wires
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/final_$corner.spef
-  read_spef $build_dir/final_$corner.spef
+  write_spef $views_dir/rsc_lane_$corner.spef
+  read_spef $views_dir/rsc_lane_$corner.spef
+
+  # Constraints as read, once
+  if {$corner eq "slow"} {
+    write_sdc $views_dir/rsc_lane.sdc
+  }
 
   # Clock latency at this corner, then its view
   report_clock_latency
