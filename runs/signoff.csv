@@ -1,9 +1,9 @@
 name,figure,value
 rsc_lane,bench_cycles,12063
-rsc_lane,bench_lane_aging_closes,753
-rsc_lane,bench_lane_aging_late_max_cycles,245
-rsc_lane,bench_lane_aging_race_appended,246
-rsc_lane,bench_lane_aging_race_reopened,436
+rsc_lane,bench_lane_aging_closes,934
+rsc_lane,bench_lane_aging_late_max_cycles,129
+rsc_lane,bench_lane_aging_race_appended,244
+rsc_lane,bench_lane_aging_race_reopened,441
 rsc_lane,bench_lane_bist_cycles,1285
 rsc_lane,bench_lane_records_held,7
 rsc_lane,bench_lane_records_per_kcycle,500
