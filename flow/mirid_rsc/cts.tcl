@@ -47,6 +47,21 @@ foreach port [get_ports *] {
 }
 puts "port buffers: $port_buffers"
 
+# Setup repair removes a buffer that placement put at a port on a critical
+# path, and leaves the port bare (dma_pld_tready, run 7). Every buffer at a
+# port is kept from here on.
+set port_cells {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    lappend port_cells [get_cells -of_objects $pin]
+  }
+}
+set_dont_touch $port_cells
+puts "port cells kept: [llength $port_cells]"
+
 # Trees of core_clk, fab_clk and tck
 # The lanes' core_clk pins are sinks with the insertion delay of their views,
 # about 210 to 230 ps at the slow corner, so the builder brings them in early
