@@ -23,6 +23,8 @@ PNR_CHECK_FAIL := unconstrained endpoint| not found\.|does nothing|^\[ERROR|^CHE
 SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 SIM_ELAB_CMD = $(SIM) sim --lint-only
+# Four-state runs of the project's own checks, netlists without cell delays
+export SIM_RUN_CMD = $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
 
 # Equivalence
 EQUIV := eqcheck
