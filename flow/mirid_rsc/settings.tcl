@@ -61,5 +61,6 @@ set route_adjustment 0.25
 # Grid analysis
 # The drop budget is in percent of the typical supply, at which sign-off judges it.
 set ir_budget 2.0
-set ir_logic_watts 0.0070
-set ir_lane_watts 0.0375
+set ir_logic_watts 0.0272
+set ir_staging_watts 0.0089
+set ir_lane_watts 0.0840

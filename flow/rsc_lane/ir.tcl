@@ -10,10 +10,12 @@ read_sdc $flow_sdc
 global_placement -density $place_density
 detailed_placement
 
-# Peak power at the typical corner: 3 mW per register file and the lane's
-# share of the logic estimate
+# Peak power at the typical corner, as the lane's whole sign-off run measured
+# it (run 7): each register file its Liberty power and the 3 mW that the
+# limits add, and the lane's logic
 set supply 0.70
-set_power_map $ir_logic_watts {fakeregfile_128x64 0.003}
+set_kit_resistances
+set_power_map $ir_logic_watts [dict create fakeregfile_128x64 $ir_regfile_watts]
 file mkdir $build_dir/ir
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]

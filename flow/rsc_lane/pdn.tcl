@@ -23,3 +23,30 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
+
+# Supply pins in pieces
+# The top's grid analysis draws a block's current at the middle of each of its
+# supply pin shapes, so with one shape a strap every lane drew its 120 mA at
+# one column, and the top read 12% of drop there (run 7). Each pin strap is
+# therefore described by pieces of 10.8 um, about two crossings of the top's
+# M7 straps each, which spreads the current along the lane as its cells draw
+# it. The metal stays one strap.
+set piece_length [ord::microns_to_dbu 10.8]
+foreach net_name {VDD VSS} {
+  set bterm [[ord::get_db_block] findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set shapes [lmap box [$bpin getBoxes] {
+      list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    odb::dbBPin_destroy $bpin
+    set pieces [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      for {set x $x0} {$x < $x1} {incr x $piece_length} {
+        odb::dbBox_create $pieces $layer $x $y0 [expr {min($x + $piece_length, $x1)}] $y1
+      }
+    }
+    $pieces setPlacementStatus FIRM
+  }
+  puts "$net_name pin pieces: [llength [lindex [lmap bpin [$bterm getBPins] {$bpin getBoxes}] 0]]"
+}

@@ -52,4 +52,5 @@ set place_density 0.62
 # Grid analysis
 # The drop budget is in percent of the typical supply, at which sign-off judges it.
 set ir_budget 0.4
-set ir_logic_watts 0.0105
+set ir_logic_watts 0.0066
+set ir_regfile_watts 0.0086
