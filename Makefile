@@ -235,6 +235,33 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(THREADS) --out $(BUILD)/signoff/$(level) &&) true
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-floorplan-check &&) true
 
+# The project's own checks beside sign-off (tests/README.rst)
+CHECKS := $(BUILD)/checks
+.PHONY: checks rtl-checks final-checks flat-timing
+checks: rtl-checks final-checks
+
+rtl-checks:
+	tests/xcheck/run.sh rsc_lane $(CHECKS)/xcheck/rsc_lane -f rtl/lane/files.f $(rsc_lane.models) -v $(CELL_MODELS)
+	tests/xcheck/run.sh mirid_rsc $(CHECKS)/xcheck/mirid_rsc -f rtl/files.f $(mirid_rsc.models) -v $(CELL_MODELS)
+
+final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	tests/xcheck/run.sh --netlist rsc_lane $(CHECKS)/xcheck/rsc_lane_final $(BUILD)/rsc_lane/final.v $(rsc_lane.models)
+	tests/xcheck/run.sh --netlist mirid_rsc $(CHECKS)/xcheck/mirid_rsc_final $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
+	tests/scan/scan_flush.py --top rsc_lane --chains $(BUILD)/rsc_lane/scan_chains.txt --out $(CHECKS)/scan/rsc_lane \
+	  $(BUILD)/rsc_lane/final.v $(rsc_lane.models)
+	tests/scan/scan_flush.py --top mirid_rsc --chains $(BUILD)/mirid_rsc/scan_chains.txt \
+	  --block-chains $(BUILD)/rsc_lane/scan_chains.txt --out $(CHECKS)/scan/mirid_rsc \
+	  $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
+	tests/bist/run.py --out $(CHECKS)/bist/mirid_rsc $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
+	$(foreach level,$(LEVELS),tests/metrics/vt_mix.py $(BUILD)/$(level)/final.v &&) true
+	openroad -no_init -no_splash -exit -python tests/metrics/utilization.py $(BUILD)/rsc_lane/place.def 53 55
+
+# Flat timing reads the netlists and parasitics that sign-off writes, so it
+# follows a whole sign-off run of both levels (or one with --only parasitics)
+flat-timing:
+	PNR_CMD="$(PNR_CMD)" tests/timing/flat_timing.py --lane $(BUILD)/signoff/rsc_lane --top $(BUILD)/signoff/mirid_rsc \
+	  --out $(CHECKS)/flat
+
 # Lint: the kit's cell models are read for the clock gate, and their own
 # warnings are waived in a generated control file
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
