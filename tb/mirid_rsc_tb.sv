@@ -96,8 +96,9 @@ module mirid_rsc_tb;
   logic [23:0] scan_in = '0;
   wire [23:0] scan_out;
 
-  // A single slave sees its own ready on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The bus ready is the slave's own, except while another slave on the bus holds its data phase with wait states
+  logic other_ready = 1'b1;
+  assign ahb_hready = ahb_hreadyout && other_ready;
 
   mirid_rsc dut (
     .core_clk(core_clk),
@@ -510,6 +511,33 @@ module mirid_rsc_tb;
     rdata = ahb_hrdata;
   endtask
 
+  // A transfer whose address phase waits behind the data phase of another slave, which inserts wait states
+  // while the bus carries its own write data
+  task automatic ahb_transfer_behind(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                                     input bit [31:0] other_wdata, input int waits, output bit [31:0] rdata);
+    int resets;
+    @(posedge fab_clk);
+    resets = fab_resets;
+    ahb_drive(resets, 1'b0, address ^ 12'h800, 2'b10, 1'b1, 3'd2, 32'h0);
+    @(posedge fab_clk);
+
+    ahb_drive(resets, 1'b1, address, 2'b10, write, 3'd2, other_wdata);
+    other_ready = 1'b0;
+    repeat (waits)
+      @(posedge fab_clk);
+    #(fab_period / 5.0);
+    other_ready = 1'b1;
+    do
+      @(posedge fab_clk);
+    while (ahb_hready !== 1'b1);
+
+    ahb_drive(resets, 1'b0, address, 2'b00, 1'b0, 3'd2, wdata);
+    do
+      @(posedge fab_clk);
+    while (ahb_hready !== 1'b1);
+    rdata = ahb_hrdata;
+  endtask
+
   // TAP driver and monitor
 
   tap_state_t tap_state = TAP_RESET;
@@ -591,6 +619,50 @@ module mirid_rsc_tb;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_update_time = $realtime;
+  endtask
+
+  // A shift that leaves through Exit1 to Pause after pause_at bits (0 from Capture, before any bit) and returns
+  // through Exit2, and that pauses again before Update
+  task automatic tap_shift_paused(bit instruction, int length, int pause_at, int pause_cycles, bit [63:0] data_in,
+                                  output bit [63:0] data_out);
+    bit unused;
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = -1; i < length; i++) begin
+      if (i < 0) begin
+        tap_step(pause_at == 0, 1'b0, unused);
+      end else begin
+        tap_step(i == pause_at - 1 || i == length - 1, data_in[i], out);
+        data_out[i] = out;
+      end
+      if (i == pause_at - 1 && i < length - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        repeat (pause_cycles)
+          tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_update_time = $realtime;
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, so the register updates with what it captured
+  task automatic tap_capture_update();
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_instruction(bit [3:0] code);
@@ -1539,6 +1611,30 @@ module mirid_rsc_tb;
     wait_quiet();
     flush_groups();
     check_counters("after the scanner checks");
+
+    // The busy groups grow by one segment every twelve cycles, so the segment cap is lifted to keep them open
+    step("idle groups close by aging while their lane takes a record every three cycles");
+    value = merging(CAP_BYTES_MAX, 16'hFFFF);
+    value.age_en = 1'b1;
+    value.timeout = 15'd3;
+    configure(value);
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_flows.delete();
+      busy_flows.delete();
+      for (int i = 0; i < 4; i++)
+        busy_flows.push_back(make_flow(rng, lane * FLOWS + 64 + 2 * i));
+      for (int i = 0; i < 12; i++)
+        idle_flows.push_back(make_flow(rng, lane * FLOWS + 8 * i + 1));
+      for (int i = 0; i < 330; i++) begin
+        wait_room(9);
+        if (i % 12 == 5 && i / 12 < 12)
+          send(idle_flows[i / 12], idle_flows[i / 12].next(12));
+        else
+          send(busy_flows[i % 4], busy_flows[i % 4].next(4));
+      end
+      wait_quiet();
+    end
+    check_counters("after aging under load");
   endtask
 
   task automatic test_backpressure();
@@ -1670,6 +1766,16 @@ module mirid_rsc_tb;
     if (data !== DESIGN_ID)
       fail($sformatf("byte read of ID: expected %h, seen %h", DESIGN_ID, data));
 
+    step("accesses whose address phase waits while another slave holds the bus");
+    for (int waits = 1; waits <= 3; waits++) begin
+      bit [31:0] value = 32'(16'h1111 * waits);
+      ahb_transfer_behind(1'b1, REG_TIMEOUT, value, ~value, waits, data);
+      ahb_expect(REG_TIMEOUT, value & 32'h7FFF, $sformatf("TIMEOUT written behind %0d wait states", waits));
+      ahb_transfer_behind(1'b0, REG_CAP_SEGS, 32'h0, 32'hFFFF_FFFF, waits, data);
+      if (data !== 32'h123)
+        fail($sformatf("CAP_SEGS read behind %0d wait states: expected 00000123, seen %h", waits, data));
+    end
+
     step("CFG_BUSY from the write on, and the last of two quick writes reaches the core");
     ahb_write_read(REG_CAP_SEGS, 32'd5, REG_STATUS, data);
     if (data[0] !== 1'b1)
@@ -1693,6 +1799,11 @@ module mirid_rsc_tb;
     read_counters(earlier);
     random_traffic(20, 120);
     wait_quiet();
+    ahb_transfer_behind(1'b1, REG_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, 2, data);
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after SNAPSHOT written with 0 behind wait states");
+    for (int i = 0; i < 8; i++)
+      ahb_expect(REG_COUNTERS + 12'(4 * i), earlier[i],
+                 $sformatf("%s after SNAPSHOT written with 0 behind wait states", counter_name(i)));
     ahb_write_read(REG_SNAPSHOT, 32'h1, REG_STATUS, data);
     if (data[1] !== 1'b1)
       fail($sformatf("SNAP_BUSY not set right after a snapshot request: STATUS=%h", data));
@@ -1993,6 +2104,27 @@ module mirid_rsc_tb;
     tap_expect_length(IR_BIST_STATUS, 10, 64'h0, "BIST_STATUS");
     tap_expect_length(IR_BIST_RUN, 1, 64'h0, "BIST_RUN");
     bist_request(1'b0, 1'b0);
+
+    step("shifts paused in Pause-IR and Pause-DR, and an update with no shift");
+    for (int pause_at = 0; pause_at < 4; pause_at++) begin
+      tap_shift_paused(1'b1, 4, pause_at, pause_at, 64'(IR_BIST_STATUS), out);
+      if (out[1:0] !== 2'b01)
+        fail($sformatf("Capture-IR shifted out %b in its two low bits, expected 01", out[1:0]));
+      tap_shift_paused(1'b0, 26, 3 + 7 * pause_at, 2, 64'(TAP_PATTERN), out);
+      if (out[25:0] !== 26'(64'(TAP_PATTERN) << 10))
+        fail($sformatf("BIST_STATUS shifted with a pause after %0d bits: out %h for %h", 3 + 7 * pause_at,
+                       out[25:0], TAP_PATTERN));
+    end
+    tap_instruction(IR_IDCODE);
+    tap_shift_paused(1'b0, 48, 13, 4, 64'(TAP_PATTERN), out);
+    if (out[47:0] !== {TAP_PATTERN, TAP_IDCODE})
+      fail($sformatf("IDCODE shifted with a pause after 13 bits: out %h for %h", out[47:0], TAP_PATTERN));
+    for (int value = 0; value < 2; value++) begin
+      tap_instruction(IR_BIST_RUN);
+      tap_shift_paused(1'b0, 1, 0, 3, 64'(value), out);
+      tap_capture_update();
+      bist_request(1'b0, 1'(value));
+    end
 
     step("BIST_RUN with test_mode low starts nothing and leaves traffic alone");
     fork
