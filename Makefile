@@ -214,7 +214,7 @@ sizing:
 
 # Sign-off
 %-bench: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/$*-bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$*-bench
 
 rsc_lane-early: $(BUILD)/rsc_lane/place.odb
 	signoff run signoff/rsc_lane.toml --early $(BUILD)/rsc_lane/place.def --out $(BUILD)/signoff/rsc_lane-early
@@ -278,8 +278,8 @@ lint: $(BUILD)/lint/kit_cells.vlt
 	$(foreach level,$(LEVELS),$(SIM_ELAB_CMD) --top $(level) -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
 
 # Continuous integration: each step runs, and the count closes the log
-CI_STEPS := lint rsc_lane-bench mirid_rsc-bench rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
-  rsc_lane-early mirid_rsc-early rsc_lane-floorplan-check
+CI_STEPS := lint rsc_lane-bench mirid_rsc-bench rtl-checks rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
+  rsc_lane-early mirid_rsc-early rsc_lane-floorplan-check final-checks
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
