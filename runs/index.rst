@@ -3,8 +3,10 @@ Runs
 
 One row per run of the flow that decided something. WNS and TNS are setup at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV, from the flow's own timing
-after placement and scan stitching, with ideal clocks and estimated wires.
-Hold, overflow and DRC are not judged before the clock tree and routing.
+after placement and scan stitching, with ideal clocks and estimated wires,
+up to run 3. From run 4 on they come from sign-off on the routed layout
+(func mode, extracted wires, propagated clocks), and hold is the worst at
+FF. Hold, overflow and DRC are not judged before the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,47 @@ Hold, overflow and DRC are not judged before the clock tree and routing.
      - 1
      - 90,223 cells with taps and macros
      - `top routed <006_top_routed.rst>`_
+   * - 7
+     - 21529b9
+     - rsc_lane
+     - whole sign-off, PASS
+     - +135.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 2,652 (routed cells, sign-off)
+     - `first whole sign-off <007_first_whole_signoff.rst>`_
+   * - 7
+     - 21529b9
+     - mirid_rsc
+     - whole sign-off, FAIL (ir, electrical)
+     - +30.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 12,373 (routed cells, sign-off)
+     - `first whole sign-off <007_first_whole_signoff.rst>`_
+   * - 8
+     - bb53576
+     - rsc_lane
+     - whole sign-off, PASS
+     - +135.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 2,652 (routed cells, sign-off)
+     - `both levels signed off <008_signoff_pass.rst>`_
+   * - 8
+     - bb53576
+     - mirid_rsc
+     - whole sign-off, PASS
+     - +37.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 12,315 (routed cells, sign-off)
+     - `both levels signed off <008_signoff_pass.rst>`_
