@@ -68,16 +68,16 @@ First review
      - serious
      - 128 valid flops per lane, cleared by reset.
      - top ``reset_domains``, ``reset_random``; lane ``reset``; four-state
-       reset check of the RTL and the placed netlists (passing since the
-       DMA ``tlast`` outputs were reset)
+       reset check of the RTL and of the final netlists of both levels
+       (passing, run 8)
    * - R7
      - A synchronously reset TAP with ``tck`` stopped keeps a random
        instruction and can start BIST during traffic.
      - serious
      - TAP reset asynchronously by ``trst_n``; BIST runs only while
        ``test_mode`` is 1.
-     - top ``tap_bist``; four-state reset check with ``tck`` stopped
-       (passing on RTL)
+     - top ``tap_bist``; four-state reset check with ``tck`` stopped, on
+       the RTL and the final top netlist (passing, run 8)
    * - R8
      - A beat offered in the first cycle of a core reset is taken by
        resetting logic, and the walker parses the rest of that frame as a
@@ -111,8 +111,8 @@ First review
      - serious
      - Split moved to top 2.0% and lane 0.4%; wide M8 and M9, dense M7;
        grid checked at the floorplan with an estimated current map.
-     - floorplan IR estimate (top 1.42%, lane 0.15%); sign-off ``ir`` at
-       both levels not run yet
+     - sign-off ``ir`` on the final layouts: top 1.51% (VDD) and 1.33%
+       (VSS), lane 0.373% and 0.288%, at 434 mW in all (run 8)
    * - R12
      - At 224 x 42 um the lanes come out at 56% to 65% utilization.
      - minor
@@ -124,8 +124,9 @@ First review
        capture can read done without a fail that came a cycle later.
      - minor
      - Only done is synchronized; fail is held data read after done.
-     - top ``tap_bist`` on RTL; the gate-level run with an injected macro
-       fault is not run yet
+     - top ``tap_bist`` on RTL; memory BIST of the final netlists through
+       the TAP, clean and with a stuck read bit in each of the 44 macros in
+       turn (passing, run 8)
 
 Second review
 -------------
@@ -158,7 +159,10 @@ Second review
        sign-off run, which includes its register files; the total analyzed
        at the top is compared with the sum of all levels at the first full
        sign-off.
-     - sign-off ``power`` and ``ir`` at both levels; not run yet
+     - sign-off ``power`` and ``ir`` at both levels (run 8): the top
+       analyzes 434 mW, which is the top's own 50 mW, 48 mW that the limits
+       add to its staging macros and four lanes at their own run's 84 mW
+       (77 mW of it in the register files)
    * - S3
      - With ``dma_dsc_tready`` low, an OPEN frame that reuses group number
        5 reaches the DMA before the descriptor that closes the old group 5.

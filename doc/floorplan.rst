@@ -150,6 +150,12 @@ M6     straps and supply pins       0.288      5.4
 The pitch is that of a VDD and VSS pair. The dense M5 over the files takes
 their current off their M4 pins.
 
+Each M6 pin strap is described by pieces of 10.8 um (140 shapes for VDD and
+160 for VSS) rather than by one shape. The top's grid analysis draws a
+block's current at the middle of each of its supply pin shapes, so with one
+shape a strap each lane drew its 120 mA at one column of vias, and the top
+read 12.1% of drop there (run 7). The metal is one strap either way.
+
 Top level
 ---------
 
@@ -311,25 +317,33 @@ top cells) and each lane 0.4% (its pins to its cells). Sign-off judges the
 drop at the typical corner, so the budgets are 14.0 mV for the top and
 2.8 mV for a lane of the 0.70 V supply.
 
-The estimate takes 3 mW for each register file and 6 mW for each staging
-macro (156 mW in all), 10.5 mW of logic in each lane and 7 mW in the top,
-205 mW in all. Cells take the logic power by area, after a quick placement
-on the floorplan. The top is fed at each bump over the M9 straps under its
-16 um pad, and the lane over its M6 pins every micron, as the top feeds it.
+The power is what the first whole sign-off runs measured (run 7): 84 mW a
+lane, 77 mW of it in the register files (their Liberty power of 5.4 mW each
+and the 3 mW that the limits add), and 434 mW at the top with its lanes.
+That is about twice the plan's estimate of 205 mW, because the limits' SRAM
+power comes on top of the models' Liberty power. The estimate spreads the
+logic power by area after a quick placement on the floorplan, takes the
+kit's sheet and via resistances (M7 to M9 0.40 ohm a square), and feeds the
+top at three points on each M9 strap under a bump's 16 um pad, as sign-off
+does, and the lane over its M6 pins every micron.
 
-=====  ====  ======  =========  ======  ======
-level  net   budget  drop       share   worst
-=====  ====  ======  =========  ======  ======
-lane   VDD   0.4%    1.0 mV     0.15%   files
-lane   VSS   0.4%    0.8 mV     0.12%   files
-top    VDD   2.0%    9.9 mV     1.42%   lane 0
-top    VSS   2.0%    9.5 mV     1.36%   lane 3
-=====  ====  ======  =========  ======  ======
+=====  ====  ======  ========  ===========
+level  net   budget  estimate  sign-off
+=====  ====  ======  ========  ===========
+lane   VDD   0.4%    0.42%     0.373%
+lane   VSS   0.4%    0.33%     0.288%
+top    VDD   2.0%    4.13%     1.51%
+top    VSS   2.0%    3.94%     1.33%
+=====  ====  ======  ========  ===========
 
-The grid is sized from this check. With M6 at 10.8 um in the lane the files
-dropped 0.47%, which set the lane's M6 pitch at 5.4 um. ``flow/mirid_rsc/ir.tcl``
-also writes the feed points under the bumps for sign-off's ``power.sources``
-(``ir/sources.toml`` in the build folder).
+The sign-off figures are on the final layouts (lane run 8, top run 8). The
+estimate reads the top about three times worse than sign-off's analysis of
+the routed top, which we have not explained yet, so the estimate reports a
+drop over budget as a warning and the sign-off run decides. With the
+wire estimate's resistances the estimate had read 1.42% at the top, about
+30 times too good on the wide straps. ``flow/mirid_rsc/ir.tcl`` also writes
+the feed points for sign-off's ``power.sources``, which
+``make signoff/mirid_rsc.sources.toml`` copies into the configuration.
 
 Placement
 ---------

@@ -9,25 +9,35 @@ and test on its west edge. The chip carries two engines, one per port.
 Hand-off views
 --------------
 
-``make views`` builds every view from the checkout into ``build/``.
+``make handoff`` builds every view of both levels from the checkout into
+``build/LEVEL/views/``. Each timing view is written in a session with its
+corner alone, from constraints without a driving cell (the functional mode,
+``constraints/mirid_rsc/views.sdc``), so the chip's own drivers count once.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
-     - ``build/mirid_rsc/final.gds`` (lanes merged in)
+   * - layout, lanes merged in
+     - ``build/mirid_rsc/views/mirid_rsc.gds``
    * - abstract
      - ``build/mirid_rsc/views/mirid_rsc.lef``
-   * - timing models
-     - ``build/mirid_rsc/views/mirid_rsc_{SS,TT,FF}.lib``
+   * - timing views
+     - ``build/mirid_rsc/views/mirid_rsc_{slow,typical,fast}.lib``
    * - netlist with scan
-     - ``build/mirid_rsc/final.v`` and ``build/rsc_lane/final.v``
+     - ``build/mirid_rsc/views/mirid_rsc.v`` and ``build/rsc_lane/views/rsc_lane.v``
    * - parasitics
-     - ``build/mirid_rsc/final_{SS,TT,FF}.spef``
-   * - constraints
-     - ``constraints/mirid_rsc/{func,shift,mbist}.sdc``
+     - ``build/mirid_rsc/views/mirid_rsc_{slow,typical,fast}.spef`` and the
+       lane's in ``build/rsc_lane/views/``
+   * - constraints as read
+     - ``build/mirid_rsc/views/mirid_rsc.sdc``; the modes' sources are
+       ``constraints/mirid_rsc/{func,shift,mbist}.sdc``
+   * - IR report
+     - the top's sign-off run, ``build/signoff/mirid_rsc/ir/``
+
+The SRAMs ship without a layout, so their cells are empty in the GDS. The
+kit has one RC set, so the three SPEF files of a level are equal.
 
 Clocks and resets
 -----------------

@@ -314,3 +314,30 @@ and one for the eight staging SRAMs. The TAP starts them with
 ``BIST_RUN`` while ``test_mode`` is 1 and reads done and fail with
 ``BIST_STATUS``. A TAP left in any state cannot take the macros away from
 traffic, because ``test_mode`` is 0 in functional operation.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit bb53576. Both levels signed off whole on it in
+run 8, so from here an RTL change needs a reason from a sign-off or check
+report, a review finding or a failing test, and the run records name it.
+
+The outline follows from the lanes' 54% utilization at the start of
+placement and the 8:1 strip, as the floorplan document derives it. These
+figures come from the sign-off runs of run 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 781.92 x 97.74 um, 76,425 um2 (8.0:1)
+   * - core
+     - 779.54 x 95.04 um, 74,088 um2
+   * - lane, four placed
+     - 214.65 x 42.12 um, 9,041 um2, at 54.0% at the start of placement
+   * - center, between the lanes' inner channels
+     - 328.64 x 95.04 um
+   * - channels between stacked lanes, and between lanes and center
+     - 10.8 um (at most 12 um)

@@ -12,47 +12,54 @@ SRAMs, the descriptor builder, AHB-Lite control, a TAP and memory BIST, and a
 lane partition with nine register files, hardened once and placed four
 times.
 
-![Placed top, run 3](runs/img/mirid_rsc_place.png)
+![Routed top, run 8](runs/img/mirid_rsc_route.png)
 
-*Placed top (run 3): lanes 0 and 1 at the west end, 2 and 3 at the east,
+*Routed top (run 8): lanes 0 and 1 at the west end, 2 and 3 at the east,
 the staging pairs as full-height walls around the core.*
 
 ## Status
 
-Trial netlist: the whole design at full size, synthesized and placed at
-1.0 GHz at both levels, and the lane also routed with its hand-off views.
-Nothing is signed off yet. The lane's whole sign-off run (run 5) passed
-every check but two: the mutation score, which is on the pending list, and
-the record of its figures, which a run with `--record` then wrote. The top's
-clock tree and routing, its GDS and its whole sign-off run are the next
-pass. Figures below come from commit dad5e75, run 3 in
-[runs/](runs/index.rst), unless stated.
+First full pass: both levels go from RTL to GDS through make, and both
+signed off whole, every mode at SS, TT and FF, in run 8 at commit bb53576:
+the lane SIGNOFF PASS (28 checks), the top SIGNOFF PASS (29 checks). The RTL is frozen
+at that commit (see the specification, Outline and RTL freeze). The figures
+below come from run 8 in [runs/](runs/index.rst) unless stated;
+[signoff/pending](signoff/pending) lists what is open.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, placed, SS with 5% OCV | 1.0 GHz, WNS no worse than -50 ps at placement | lane +40.8 ps, top -16.7 ps | run 3, flow timing, ideal clocks |
-| core clock, routed lane, sign-off | 1.0 GHz in func, shift and mbist at SS, TT and FF | setup +135 ps, hold +6.2 ps; routing, electrical and clock checks pass | run 4, sign-off with `--only` |
-| fabric clock | 500 MHz | met at placement (+276 ps) | run 2 (fab_clk paths unchanged since) |
-| scan shift | 100 MHz | not timed yet | |
-| receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, RTL, commit 7f693d8 |
-| one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, RTL, commit 7f693d8 |
-| lane rate | one record every 2 cycles with 2 credits and at depth 4 | 500 records per 1000 cycles in both | lane bench `test=rate_depth2`, `test=rate`, RTL, commit 7f693d8 |
-| verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, RTL, commit 7f693d8 |
-| mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 20 of 20; lane 28 of 30 and 19 of 20 | CI on a clean clone, commit e01de33 |
-| SLVT share | at most 35% of cells | lane 1.2%, top 3.1% | synthesis, run 3 |
-| lane utilization at start of placement | 54% | 54.0% | run 3, floorplan check |
-| outline | 8:1 strip | 781.92 x 97.74 um (8.0:1); lane 214.65 x 42.12 um | run 3 |
-| static IR drop at 1.25 x peak | top 2.0%, lane 0.4% per rail | lane 0.373% (VDD), 0.288% (VSS) | lane: sign-off, run 5, on the lane bench's peak workload |
-| | | top 1.42% (VDD) | top: floorplan estimate from the plan's power figures, not sign-off |
-| cells | lane about 25,000; top about 16,000 of its own | lane 11,297; top 44,263 | synthesis, run 3 |
+| core clock, sign-off, SS with 5% OCV, hold at FF | 1.0 GHz in func, shift and mbist | lane setup +135.3 ps, hold +6.2 ps; top setup +37.4 ps, hold +7.4 ps | sign-off, run 8 |
+| core clock, flat across the hierarchy | 1.0 GHz | setup +43.1 ps, hold +6.2 ps (FF, inside the lanes), every mode | `make flat-timing`, run 8 |
+| fabric clock and tck | 500 MHz, 100 MHz | met in every mode (in the top's slack above) | sign-off, run 8 |
+| scan shift | 100 MHz | met: shift setup +2.42 ns at SS | sign-off, run 8 |
+| clock tree | skew within sign-off's port limits | top latency 378 ps, skew 30 ps (port skew 11 ps); lane 211 ps, 27 ps; flat 323 to 421 ps over all 33,751 flops of both levels at SS, skew 47 ps | sign-off and flat timing, run 8 |
+| receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, sign-off run 8 |
+| one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, sign-off run 8 |
+| lane rate | one record every 2 cycles with 2 credits and at depth 4 | 500 records per 1000 cycles in both | lane bench, sign-off run 8 |
+| verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, sign-off run 8 |
+| coverage | 90% of lines and branches | top 100% and 100%, lane 100% and 100% | sign-off run 8 |
+| mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 20 of 20; lane 28 of 30 and 19 of 20 | sign-off run 8 |
+| static IR drop at 1.25 x peak | 3% per rail: top 2.0%, lane 0.4% | top 1.51% (VDD), 1.33% (VSS); with the lane 1.88% of the 2.4% at peak; lane 0.373% (VDD), 0.288% (VSS) | sign-off run 8, at 434 mW in all (lane 84 mW) |
+| SLVT share | at most 35% of cells | lane 2.9%, top 3.4% (final netlists) | `make final-checks`, run 8 |
+| lane utilization at start of placement | 54% | 54.0% | `make final-checks`, run 8 |
+| outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um; center 328.64 um; channels 10.8 um | sign-off, run 8 |
+| cells | lane about 25,000; top about 16,000 of its own | lane 11,288; top 44,251 (89,368 in all levels) | synthesis, sign-off run 8 |
+| scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass | `make final-checks`, run 8 |
 
-CI (`make test`, 16 minutes on a clean clone at commit e01de33) passes all
-nine steps: lint, bench and mutants of both levels, the lane's placement
-checks, equivalence of its synthesized and placed netlists, early sign-off
-of both levels, and the lane's floorplan check. Open items are listed with
-their reasons in [signoff/pending](signoff/pending).
-The top is well over its cell estimate (see [run 1](runs/001_trial_netlist.rst));
-the lane is under it, even at the largest queue depth.
+CI (`make test`, 26 minutes on a clean clone at commit 9a6ca4e) passes all
+twelve steps: lint, bench, coverage and mutants of both levels, the
+four-state checks on RTL, the lane's placement checks and equivalence, early
+sign-off of both levels, the lane's floorplan check, and the whole flow of
+both levels to GDS with the final-netlist checks.
+
+Open and weak points, each in [runs/008](runs/008_signoff_pass.rst): the
+top's own cell count is almost three times its estimate; hold repair adds
+many buffers (most at the macros' inputs); the lanes count at the top with
+the power of their own bench, which is about six times the per-lane load of
+the top's workload; the floorplan IR estimate reads the top about three
+times worse than sign-off and is left as a warning; the BIST fail branch is
+excluded from RTL coverage and covered only by the gate-level BIST check;
+two mutants survive in each bench.
 
 ## Documents
 
@@ -77,10 +84,13 @@ tools named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
 the OpenROAD flow scripts' ASAP7 platform (`$FLOW_HOME`), and the sign-off
 command `signoff`, which is the project's sign-off.
 
-    make test          # what CI runs: bench, lane through placement, equivalence, early sign-off, floorplan check
-    make rsc_lane-place mirid_rsc-place
+    make test          # what CI runs (see above)
+    make mirid_rsc-final   # both levels to GDS, the lane first
+    make handoff       # GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of both levels
+    make checks        # the project's own checks on RTL and final netlists
+    make signoff       # the whole sign-off of both levels, the lane first
+    make flat-timing   # flat timing across the hierarchy, after make signoff
     make sizing        # the lane at each metadata queue depth
-    make signoff       # every level to GDS and the whole sign-off (not yet complete)
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
