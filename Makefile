@@ -165,6 +165,7 @@ endef
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)/flow.sdc THREADS=$(THREADS) \
   SCAN_CLOCKS="$($(1).scan_clocks)" SCAN_CHAINS="$($(1).scan_chains)" \
   SCAN_BLOCK_CHAINS="$($(1).scan_block_chains)" SCAN_CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
+  SCAN_ORDER_FILE=$(BUILD)/$(1)/scan_order.txt \
   SCAN_VIEWS="$($(1).views)"
 
 $(foreach level,$(LEVELS),$(eval $(level)_stage_env := $(call stage_env,$(level))))
@@ -247,10 +248,10 @@ rtl-checks:
 final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	tests/xcheck/run.sh --netlist rsc_lane $(CHECKS)/xcheck/rsc_lane_final $(BUILD)/rsc_lane/final.v $(rsc_lane.models)
 	tests/xcheck/run.sh --netlist mirid_rsc $(CHECKS)/xcheck/mirid_rsc_final $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
-	tests/scan/scan_flush.py --top rsc_lane --chains $(BUILD)/rsc_lane/scan_chains.txt --out $(CHECKS)/scan/rsc_lane \
+	tests/scan/scan_flush.py --top rsc_lane --chains $(BUILD)/rsc_lane/scan_order.txt --out $(CHECKS)/scan/rsc_lane \
 	  $(BUILD)/rsc_lane/final.v $(rsc_lane.models)
-	tests/scan/scan_flush.py --top mirid_rsc --chains $(BUILD)/mirid_rsc/scan_chains.txt \
-	  --block-chains $(BUILD)/rsc_lane/scan_chains.txt --out $(CHECKS)/scan/mirid_rsc \
+	tests/scan/scan_flush.py --top mirid_rsc --chains $(BUILD)/mirid_rsc/scan_order.txt \
+	  --block-chains $(BUILD)/rsc_lane/scan_order.txt --out $(CHECKS)/scan/mirid_rsc \
 	  $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
 	tests/bist/run.py --out $(CHECKS)/bist/mirid_rsc $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
 	$(foreach level,$(LEVELS),tests/metrics/vt_mix.py $(BUILD)/$(level)/final.v &&) true

@@ -50,6 +50,18 @@ source $platform/liberty_suppressions.tcl
 # Cells the kit bars from placement and repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Hold repair with the kit's delay cells
+# The kit's bar on *xp* cells also bars its four hold-delay cells, HB1xp67 to
+# HB4xp67, so hold repair of run 8 strung two to five BUFx2 where one delay
+# cell gives the same delay. They are freed for hold repair alone: setup
+# repair and the tree never use them.
+proc repair_hold {margin} {
+  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $delay_cells
+}
+
 # Wire estimates
 # The kit's table stops at M7. M8 and M9 get the extraction rules' values, or
 # the grid analysis stops on a layer without resistance.

@@ -47,6 +47,19 @@ foreach port [get_ports *] {
 }
 puts "port buffers: $port_buffers"
 
+# Trees of core_clk, fab_clk and tck
+# The lanes' core_clk pins are sinks with the insertion delay of their views,
+# about 210 to 230 ps at the slow corner, so the builder brings them in early
+# and holds the top's registers back to meet them. The staging macros get a
+# leaf buffer each on the branches of the registers in their pair.
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_cells -max_skew 25
+report_cts
+
+# Scan chains by clock leaf
+source flow/lib/scan.tcl
+scan_reorder [ord::get_db_block] $::env(SCAN_CHAIN_FILE) $::env(SCAN_ORDER_FILE)
+
 # Setup repair removes a buffer that placement put at a port on a critical
 # path, and leaves the port bare (dma_pld_tready, run 7). Every buffer at a
 # port is kept from here on.
@@ -61,15 +74,6 @@ foreach port [get_ports *] {
 }
 set_dont_touch $port_cells
 puts "port cells kept: [llength $port_cells]"
-
-# Trees of core_clk, fab_clk and tck
-# The lanes' core_clk pins are sinks with the insertion delay of their views,
-# about 210 to 230 ps at the slow corner, so the builder brings them in early
-# and holds the top's registers back to meet them. The staging macros get a
-# leaf buffer each on the branches of the registers in their pair.
-set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_cells -max_skew 25
-report_cts
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
@@ -148,7 +152,7 @@ report_worst_slack -min
 # Hold is repaired to 5 ps, as in the lane, because flat timing reads hold at
 # the lanes' pins a few ps worse than their views do.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 optimize_mirroring
 check_placement

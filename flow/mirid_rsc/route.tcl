@@ -36,7 +36,7 @@ report_tns -min
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_hold 8
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

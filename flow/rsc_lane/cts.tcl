@@ -55,6 +55,10 @@ set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_cells -max_skew 25
 report_cts
 
+# Scan chains by clock leaf
+source flow/lib/scan.tcl
+scan_reorder [ord::get_db_block] $::env(SCAN_CHAIN_FILE) $::env(SCAN_ORDER_FILE)
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -99,7 +103,7 @@ report_worst_slack -min
 # Hold is repaired to 5 ps, because flat timing at the top reads hold inside a
 # block a few ps worse than the block alone.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 optimize_mirroring
 check_placement
