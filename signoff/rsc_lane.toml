@@ -26,12 +26,22 @@ model = ["models/fakeregfile_128x64.sv"]
 
 # Port budgets. Every lane port is registered on both sides of the pin edge, with the top's link block at most
 # 12 um away, so 350 ps outside each way covers the link register, the channel and the skew between the trees.
+# Functional inputs change no earlier than 30 ps after the clock, the least clock-to-output of the top's link
+# registers at the fast corner. Scan and test inputs come straight from top ports and may change at the clock.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.35]
+input_ns = [0.03, 0.35]
 output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.35]
 
 # scan
 [[inserted]]

@@ -17,10 +17,15 @@ set core [at_mean_arrival core_clk]
 # Every lane port is registered inside the lane and again in the top's link block, at most 12 um beyond the pin edge.
 # We leave 350 ps outside each way, which covers the link register, the channel and the skew between the two trees,
 # and still gives the lane's own port registers more than half the cycle.
+# The functional inputs are launched by those top registers, whose clock-to-output at the fast corner is about 40 ps
+# (SDFHx1 CLK to QN in the routed top of run 8, before the inverter and the channel). Their least delay is 30 ps of
+# that. A least delay of 0 had cost 884 hold buffers at the lane's inputs in run 8. Flat timing across the hierarchy
+# checks the boundary at the fast corner in every mode. Scan and test inputs come straight from top ports and keep 0.
+set link_min 30
 
 # record link
 set_input_delay {*}$core -max 350 [get_ports {meta_valid meta_data*}]
-set_input_delay {*}$core -min 0 [get_ports {meta_valid meta_data*}]
+set_input_delay {*}$core -min $link_min [get_ports {meta_valid meta_data*}]
 set_output_delay {*}$core -max 350 [get_ports meta_credit]
 set_output_delay {*}$core -min 0 [get_ports meta_credit]
 
@@ -28,15 +33,15 @@ set_output_delay {*}$core -min 0 [get_ports meta_credit]
 set_output_delay {*}$core -max 350 [get_ports {vrd_valid vrd_data*}]
 set_output_delay {*}$core -min 0 [get_ports {vrd_valid vrd_data*}]
 set_input_delay {*}$core -max 350 [get_ports vrd_credit]
-set_input_delay {*}$core -min 0 [get_ports vrd_credit]
+set_input_delay {*}$core -min $link_min [get_ports vrd_credit]
 
 # configuration and the registered core reset
 set_input_delay {*}$core -max 350 [get_ports {cfg_* lane_rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {cfg_* lane_rst_n}]
+set_input_delay {*}$core -min $link_min [get_ports {cfg_* lane_rst_n}]
 
 # memory BIST
 set_input_delay {*}$core -max 350 [get_ports bist_start]
-set_input_delay {*}$core -min 0 [get_ports bist_start]
+set_input_delay {*}$core -min $link_min [get_ports bist_start]
 set_output_delay {*}$core -max 350 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail}]
 
