@@ -199,7 +199,7 @@ proc scan_reorder {block chain_in chain_out {first_stage_pattern {*.stage1*}}} {
     set tail_pins {}
     foreach iterm [$last_qn getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst] && [reaches $last_qn [[$block findBTerm $scan_out] getNet]]} {
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [reaches [$output getNet] [[$block findBTerm $scan_out] getNet]]} {
             lappend tail_pins $iterm
