@@ -231,10 +231,46 @@ handoff: $(foreach level,$(LEVELS),$(level)-views)
 signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 	cp $(BUILD)/mirid_rsc/ir/sources.toml $@
 
-# Whole sign-off of every level from its final layout, the lane first
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(THREADS) --out $(BUILD)/signoff/$(level) &&) true
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-floorplan-check &&) true
+# Sign-off of the block: every level built to its hand-off views, the sign-off
+# command on each level (the lane first), the floorplan checks and every check
+# of the project's own, each run to the end, then one summary of all verdicts.
+# The summary goes to BUILD/signoff/summary.txt and the target fails if any
+# step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := handoff ir-sources rsc_lane-signoff mirid_rsc-signoff rsc_lane-floorplan-check mirid_rsc-floorplan-check \
+  rtl-checks final-checks hold-buffers flat-timing
+
+signoff:
+	@mkdir -p $(BUILD)/signoff; summary=$(BUILD)/signoff/summary.txt; failed=0; begin=$$(date +%s); \
+	echo "# sign-off of $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes'), $$(date -u +%Y-%m-%dT%H:%MZ)" > $$summary.new; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(BUILD)/signoff/$$step.log; then result=PASS; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-26s %6d s\n' $$result $$step $$(( $$(date +%s) - start )) >> $$summary.new; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	  grep -hE '^(SIGNOFF (PASS|OPEN|FAIL)|[A-Z]+( [A-Z]+)? (PASS|FAIL) )' $(BUILD)/signoff/$$step.log | cut -c1-150 | sed 's/^/  /'; \
+	done >> $$summary.new; \
+	took=$$(( $$(date +%s) - begin )); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, $$((took / 60)) min" >> $$summary.new; \
+	mv $$summary.new $$summary; echo; cat $$summary; test $$failed -eq 0
+
+.PHONY: ir-sources hold-buffers $(foreach level,$(LEVELS),$(level)-signoff)
+$(foreach level,$(LEVELS),$(level)-signoff): %-signoff:
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# The committed feed points of the top's IR analysis must be those of this build
+ir-sources: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
+	@cmp $(BUILD)/mirid_rsc/ir/sources.toml signoff/mirid_rsc.sources.toml || \
+	  { echo "IR SOURCES FAIL signoff/mirid_rsc.sources.toml differs from this build's: make signoff/mirid_rsc.sources.toml"; exit 1; }
+	@echo "IR SOURCES PASS signoff/mirid_rsc.sources.toml is this build's"
+
+# Hold buffers under 5% of each level's placed cells
+HOLD_BUFFER_PERCENT := 5
+hold-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	openroad -no_init -no_splash -exit -python tests/metrics/hold_buffers.py $(BUILD)/rsc_lane/final.def rsc_lane $(HOLD_BUFFER_PERCENT)
+	openroad -no_init -no_splash -exit -python tests/metrics/hold_buffers.py $(BUILD)/mirid_rsc/final.def mirid_rsc $(HOLD_BUFFER_PERCENT) \
+	  $(BUILD)/rsc_lane/views/rsc_lane.lef
 
 # The project's own checks beside sign-off (tests/README.rst)
 CHECKS := $(BUILD)/checks
