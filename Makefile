@@ -213,6 +213,15 @@ sizing:
 	  echo "META_DEPTH $$depth: $$(grep -E '^(cells|area|registers)' $(BUILD)/sizing/depth$$depth/rsc_lane/synth/reports/results.txt | tr '\n' ' ')"; \
 	done
 
+# Cells, flops and area of each unit, from the synthesized netlists
+# (UNIT_SIZES_FLAGS=--rst prints the tables of the specification)
+UNIT_SIZES_FLAGS ?=
+.PHONY: unit-sizes
+unit-sizes: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	$(foreach level,$(LEVELS),tests/metrics/unit_sizes.py --depth 3 --merge-indexes $(UNIT_SIZES_FLAGS) \
+	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$($(level).blackboxes)) \
+	  $(BUILD)/$(level)/synth.v &&) true
+
 # Sign-off
 %-bench: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$*-bench
