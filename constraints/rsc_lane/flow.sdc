@@ -15,3 +15,8 @@ set_input_delay {*}$core -max 350 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_max_delay $shift_bound -from [get_ports {scan_en test_mode scan_in*}]
 set_max_delay $shift_bound -to [get_ports scan_out*]
+
+# register-file inputs
+# Extraction reads hold at the register files' inputs about 7 ps worse than the estimate on global routes, because
+# each file's clock pin sits at the end of its own leaf wire. The flow repairs them with 8 ps more in hand.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "name == wclk || name == rclk"]

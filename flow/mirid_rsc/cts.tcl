@@ -149,10 +149,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair
-# Hold is repaired to 5 ps, as in the lane, because flat timing reads hold at
-# the lanes' pins a few ps worse than their views do.
+# Hold is repaired to 10 ps, as in the lane, and again on the global routes.
 repair_timing -setup -setup_margin 10
-repair_hold 5
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement

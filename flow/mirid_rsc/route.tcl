@@ -30,13 +30,12 @@ report_tns -max
 report_tns -min
 
 # Repair on the global routes
-# Slew is repaired with a fifth in hand and hold to 8 ps, as in the lane,
-# whose extraction read hold at the ports up to 6 ps worse than these
-# estimates.
+# Slew is repaired with a fifth in hand and hold to 12 ps, as in the lane,
+# because extraction reads hold up to 6 ps worse than these estimates.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_hold 8
+repair_hold 12
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

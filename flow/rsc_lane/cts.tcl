@@ -100,10 +100,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair
-# Hold is repaired to 5 ps, because flat timing at the top reads hold inside a
-# block a few ps worse than the block alone.
+# Hold is repaired to 10 ps here and again on the global routes, since the
+# routes' clock wires move arrivals by a few ps.
 repair_timing -setup -setup_margin 10
-repair_hold 5
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement

@@ -50,13 +50,14 @@ report_tns -max
 report_tns -min
 
 # Repair on the global routes
-# Slew is repaired with a fifth in hand and hold to 8 ps, because extraction
-# reads the long nets by the files up to 3% slower, and hold at the input
-# ports up to 6 ps worse, than these estimates.
+# Slew is repaired with a fifth in hand and hold to 12 ps, because extraction
+# reads the long nets by the files up to 3% slower, and hold up to 5 ps worse,
+# than these estimates. Hold repair pads only ends under that margin, so the
+# margin costs few cells.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_hold 8
+repair_hold 12
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
