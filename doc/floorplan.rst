@@ -337,11 +337,32 @@ top    VSS   2.0%    3.94%     1.33%
 =====  ====  ======  ========  ===========
 
 The sign-off figures are on the final layouts (lane run 8, top run 8). The
-estimate reads the top about three times worse than sign-off's analysis of
-the routed top, which we have not explained yet, so the estimate reports a
-drop over budget as a warning and the sign-off run decides. With the
-wire estimate's resistances the estimate had read 1.42% at the top, about
-30 times too good on the wide straps. ``flow/mirid_rsc/ir.tcl`` also writes
+two analyses of the top see the same grid, the same 434 mW, the same sheet
+and via resistances and the same 138 feed points a rail, and they still
+differ by three times, because they model a lane differently. The estimate
+draws each lane's 120 mA evenly along the lane's M6 pins, so the current of
+the lanes' far ends crosses the top's M8 and M9 from the outermost bump
+columns, about 50 um away, and its worst point is at the east end of lane 2
+(780.4, 91.5 um). Sign-off's analysis joins each lane into one node, tied
+through 1 mOhm to each of its 140 pin shapes, so a lane acts as an ideal
+conductor and draws its current where the top's grid is strongest. Joining
+each lane into one node in the estimate's own network gives 1.33% and 1.38%,
+next to sign-off's figures.
+
+A lane cannot conduct like that: its M6 pins carry current lengthwise at
+about 7 ohm a square, against about 1.3 for the top's M8. The estimate is
+therefore the better model of the real drop, and sign-off's top figure is
+optimistic by about the lateral drop to the lanes' far ends. With the lane's
+own 0.37%, the estimate gives about 4.5% from bump to lane cell, over the
+2.4% at peak that the limit allows. M8 and M9 already cover 62% of their
+layers and the bump array is fixed, so closing this needs a change of plan
+(the lanes' power, or feed over the lanes' ends on M7), and it stays open.
+Note that the power is itself conservative, since each lane counts with its
+own bench's load and register-file power, so the real margin is not known
+until a lane is analyzed at the top's workload.
+The estimate stays in the flow as a warning. With the wire estimate's
+resistances the estimate had read 1.42% at the top, about 30 times too good
+on the wide straps. ``flow/mirid_rsc/ir.tcl`` also writes
 the feed points for sign-off's ``power.sources``, which
 ``make signoff/mirid_rsc.sources.toml`` copies into the configuration.
 

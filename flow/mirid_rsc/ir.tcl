@@ -14,7 +14,11 @@ detailed_placement
 
 # Peak power at the typical corner, as the top's first whole sign-off run
 # measured it (run 7): each staging macro its Liberty power and the 6 mW that
-# the limits add, each lane its own run's power, and the top's logic
+# the limits add, each lane its own run's power, and the top's logic.
+# The solver spreads a lane's current evenly along its M6 pins, so the far
+# ends of the lanes draw across the grid from the outer bump columns.
+# Sign-off joins each macro into one node instead, and with the same powers,
+# resistances and feeds it reads about a third of this drop.
 set supply 0.70
 set_kit_resistances
 set_power_map $ir_logic_watts [dict create fakeram_256x128 $ir_staging_watts rsc_lane $ir_lane_watts]
