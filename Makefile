@@ -312,8 +312,8 @@ flat-timing:
 # warnings are waived in a generated control file
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LINT_FLAGS := --lint-only -Wall -Wno-SPECIFYIGN --timescale-override 1ns/1ps
-rsc_lane.models := models/fakeregfile_128x64.sv
-mirid_rsc.models := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
+rsc_lane.models := tb/rsc_fault_pkg.sv models/fakeregfile_128x64.sv
+mirid_rsc.models := tb/rsc_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 $(BUILD)/lint/kit_cells.vlt:
 	@mkdir -p $(@D)

@@ -70,6 +70,7 @@
   "bench": {
     "top": "mirid_rsc_tb",
     "files": [
+      "tb/rsc_fault_pkg.sv",
       "tb/rsc_model_pkg.sv",
       "tb/mirid_rsc_tb.sv"
     ],

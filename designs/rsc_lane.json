@@ -27,6 +27,7 @@
   "bench": {
     "top": "rsc_lane_tb",
     "files": [
+      "tb/rsc_fault_pkg.sv",
       "tb/rsc_model_pkg.sv",
       "tb/rsc_lane_tb.sv"
     ],

@@ -9,6 +9,10 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
+  string path;
+
+  // Fault hook of the benches, a no-op unless one names this instance
+  initial path = rsc_fault_pkg::plain_path($sformatf("%m"));
 
   // The kit's model ORs new data into the old word, which would break every March
   // element that writes zeros, so a write here stores the word as given. Like the
@@ -23,7 +27,7 @@ module fakeram_256x128 (
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= rsc_fault_pkg::read_data(path, mem[addr_in]);
     end else begin
       rd_out <= 'x;
     end

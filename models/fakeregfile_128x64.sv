@@ -12,6 +12,10 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
+  string path;
+
+  // Fault hook of the benches, a no-op unless one names this instance
+  initial path = rsc_fault_pkg::plain_path($sformatf("%m"));
 
   // Read data is registered in the macro and valid only in the cycle after a
   // read. A read and a write of one address on the same edge return the old
@@ -19,7 +23,7 @@ module fakeregfile_128x64 (
   // unknown, so the design can never depend on the output holding its value.
   always_ff @(posedge rclk) begin
     if ((ren_in === 1'b1) && (^raddr_in !== 1'bx)) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= 64'(rsc_fault_pkg::read_data(path, 128'(mem[raddr_in])));
     end else begin
       rdata_out <= 'x;
     end

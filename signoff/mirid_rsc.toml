@@ -165,9 +165,3 @@ reason = "a slave without wait states treats sequential and nonsequential transf
 what = "unread_input"
 names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable bit above bit 15"
-
-# coverage
-[[coverage.exclude]]
-module = "rsc_bist_march"
-text = ["end else if (|mismatch_q) begin"]
-reason = "the memory models return every word as written, so March C- never reads a mismatch from them. Setting the fail bit needs a faulty macro, which no bench input can make"

@@ -49,9 +49,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched in the layout flow, so the netlist gains the chain wiring there"
-
-# coverage
-[[coverage.exclude]]
-module = "rsc_bist_march"
-text = ["end else if (|mismatch_q) begin"]
-reason = "the memory models return every word as written, so March C- never reads a mismatch from them. Setting the fail bit needs a faulty macro, which no bench input can make"

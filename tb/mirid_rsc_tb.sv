@@ -29,6 +29,15 @@ module mirid_rsc_tb;
   localparam int STAGING_BIST_CYCLES = 10 * (RING_BEATS / 2) + 2;
   localparam int BIST_LATENCY = 60;
 
+  // Macros with a stuck read bit in the BIST fault cases
+  localparam string FAULT_SRAM = "u_staging.g_slice[2].g_bank[1].u_ram.u_macro";
+  localparam int FAULT_SRAM_BIT = 77;
+  localparam string FAULT_REGFILE = "u_lane1.g_key[3].u_ram.u_macro";
+  localparam int FAULT_REGFILE_BIT = 50;
+
+  // Longest wait for the aging close of a lone group at a timeout of two ticks
+  localparam int LONE_CLOSE_CYCLES = 3 * AGE_TICK_CYCLES + int'(AGING_LATE);
+
   // Rising edges of its own clock from a reset release to the rise of rx_tready or ahb_hreadyout
   localparam int CORE_READY_EDGES = 3;
   localparam int FAB_READY_EDGES = 2;
@@ -211,6 +220,7 @@ module mirid_rsc_tb;
   longint dsc_offer_cycle = 0;
   int dsc_offer_frames = 0;
   longint descriptors_seen = 0;
+  longint aging_offer[1 << GROUP_W];
   longint pld_frames_seen = 0;
 
   function automatic string user_text(tuser_t user);
@@ -334,6 +344,8 @@ module mirid_rsc_tb;
     expected = model.dsc[found];
     model.dsc.delete(found);
     received[group]++;
+    if (beat0[11:9] == CAUSE_AGING)
+      aging_offer[group] = dsc_offer_cycle;
     descriptors_seen++;
     if (beat0 !== expected.beat0 || beat1 !== expected.beat1)
       fail($sformatf("descriptor of group %0d: expected %s, seen %s%s", group,
@@ -716,6 +728,34 @@ module mirid_rsc_tb;
     tap_data(1, 64'(value), out);
     if (out[0] !== previous)
       fail($sformatf("BIST_RUN read back %b, expected %b", out[0], previous));
+  endtask
+
+  // One whole BIST run, from a rising request to the status with every done bit set, with the request left high
+  task automatic bist_run(bit [4:0] expect_fail);
+    bit [4:0] done;
+    bit [4:0] failed;
+    int polls = 0;
+    realtime started;
+    longint elapsed;
+    bist_request(1'b1, 1'b0);
+    started = tap_update_time;
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      bist_poll(done);
+      elapsed = longint'((tap_capture_time - started) / core_period);
+      for (int engine = 0; engine < 5; engine++) begin
+        int cycles = engine == 4 ? STAGING_BIST_CYCLES : LANE_BIST_CYCLES;
+        if (done[engine] && elapsed < cycles)
+          fail($sformatf("BIST engine %0d done %0d core cycles after the start, before its %0d cycles", engine,
+                         elapsed, cycles));
+        if (!done[engine] && elapsed > cycles + BIST_LATENCY)
+          fail($sformatf("BIST engine %0d not done %0d core cycles after the start", engine, elapsed));
+      end
+      polls++;
+    end while (done !== 5'h1F && polls < 60);
+    bist_status(done, failed);
+    if (done !== 5'h1F || failed !== expect_fail)
+      fail($sformatf("BIST_STATUS after the run: done=%b fail=%b, expected fail=%b", done, failed, expect_fail));
   endtask
 
   // Traffic
@@ -1514,6 +1554,9 @@ module mirid_rsc_tb;
   task automatic test_aging();
     rsc_flow idle_flows[$];
     rsc_flow busy_flows[$];
+    rsc_flow lone;
+    longint start;
+    longint phase[4];
     config_t value = merging();
     value.age_en = 1'b1;
     value.timeout = 15'd8;
@@ -1635,6 +1678,39 @@ module mirid_rsc_tb;
       wait_quiet();
     end
     check_counters("after aging under load");
+
+    // With one slot open in its lane the scanner reads that slot every cycle, so the close follows a tick step by
+    // a fixed time. Slot 31 is the last of its block, so a block search that first lands on a lower slot shows as
+    // a close one cycle later.
+    step("a lone group closes at the same point of the tick wherever its segment falls in the tick");
+    flush_groups();
+    value = merging();
+    value.age_en = 1'b1;
+    value.timeout = 15'd2;
+    configure(value);
+    lone = make_flow(rng, 3 * FLOWS + 31);
+    start = cycle;
+    for (int shift = 0; shift < 4; shift++) begin
+      if (model.open_groups() != 0)
+        fail($sformatf("bench: %0d groups open before the lone group's segment", model.open_groups()));
+      while ((cycle - start) % AGE_TICK_CYCLES != shift)
+        wait_cycles(1);
+      aging_offer[lone.group()] = -1;
+      send(lone, lone.next(12));
+      wait_sent();
+      for (int waited = 0; aging_offer[lone.group()] < 0 && waited < LONE_CLOSE_CYCLES; waited++)
+        wait_cycles(1);
+      wait_quiet();
+      if (aging_offer[lone.group()] < 0) begin
+        fail($sformatf("the lone group did not close by aging within %0d cycles", LONE_CLOSE_CYCLES));
+        continue;
+      end
+      phase[shift] = (aging_offer[lone.group()] - start) % AGE_TICK_CYCLES;
+      if (phase[shift] != phase[0])
+        fail($sformatf("lone group sent %0d cycles into the tick closed at cycle %0d of the tick, not %0d", shift,
+                       phase[shift], phase[0]));
+    end
+    check_counters("after the lone groups");
   endtask
 
   task automatic test_backpressure();
@@ -2077,9 +2153,6 @@ module mirid_rsc_tb;
     bit [63:0] out;
     bit [4:0] done;
     bit [4:0] failed;
-    int polls;
-    realtime started;
-    longint elapsed;
     configure(merging());
     make_pool(10, 10);
 
@@ -2142,28 +2215,21 @@ module mirid_rsc_tb;
     flush_groups();
     check_counters("after BIST_RUN with test_mode 0");
 
-    step("every engine runs March C- over all its words to the end without a fault");
+    // Faults come first, so that the clean run also shows that a start clears every fail bit
     test_mode = 1'b1;
-    bist_request(1'b1, 1'b0);
-    started = tap_update_time;
-    tap_instruction(IR_BIST_STATUS);
-    polls = 0;
-    do begin
-      bist_poll(done);
-      elapsed = longint'((tap_capture_time - started) / core_period);
-      for (int engine = 0; engine < 5; engine++) begin
-        int cycles = engine == 4 ? STAGING_BIST_CYCLES : LANE_BIST_CYCLES;
-        if (done[engine] && elapsed < cycles)
-          fail($sformatf("BIST engine %0d done %0d core cycles after the start, before its %0d cycles", engine,
-                         elapsed, cycles));
-        if (!done[engine] && elapsed > cycles + BIST_LATENCY)
-          fail($sformatf("BIST engine %0d not done %0d core cycles after the start", engine, elapsed));
-      end
-      polls++;
-    end while (done !== 5'h1F && polls < 60);
-    bist_status(done, failed);
-    if (done !== 5'h1F || failed !== 5'h0)
-      fail($sformatf("BIST_STATUS after the run: done=%b fail=%b", done, failed));
+    step("a stuck read bit in one staging SRAM fails the staging engine alone");
+    rsc_fault_pkg::set_fault(FAULT_SRAM, FAULT_SRAM_BIT, 1'b0);
+    bist_run(5'b10000);
+    bist_request(1'b0, 1'b1);
+
+    step("a stuck read bit in one register file of lane 1 fails that lane's engine alone");
+    rsc_fault_pkg::set_fault(FAULT_REGFILE, FAULT_REGFILE_BIT, 1'b1);
+    bist_run(5'b00010);
+    rsc_fault_pkg::clear_fault();
+    bist_request(1'b0, 1'b1);
+
+    step("every engine runs March C- over all its words to the end without a fault");
+    bist_run(5'b00000);
 
     step("a falling request clears done, and a TAP reset stops a run");
     bist_request(1'b0, 1'b1);

@@ -24,6 +24,11 @@ module rsc_lane_tb;
   // Six March elements over 128 words
   localparam int BIST_MIN_CYCLES = 6 * FLOWS;
   localparam int BIST_MAX_CYCLES = 20000;
+  localparam int BIST_CLEAR_CYCLES = 6;
+
+  // Context file 2 is macro 7 of the lane's engine
+  localparam string FAULT_MACRO = "g_context[2].u_ram.u_macro";
+  localparam int FAULT_BIT = 32;
 
   localparam int ANY = -1;
   localparam bit [7:0] FLAGS_NONE = 8'h00;
@@ -258,6 +263,7 @@ module rsc_lane_tb;
   int link_age = 0;
   int lane_reset_edges = 0;
   bit armed = 1'b0;
+  bit bist_fail_allowed = 1'b0;
 
   logic credit_q = 1'b0;
   int record_credits = 0;
@@ -441,7 +447,7 @@ module rsc_lane_tb;
       fail($sformatf("verdict data unknown: %h", vrd_data));
     if (lane_reset_edges > 0 && (meta_credit !== 1'b0 || vrd_valid !== 1'b0))
       fail($sformatf("lane output active in reset: meta_credit %b vrd_valid %b", meta_credit, vrd_valid));
-    if (armed && bist_fail !== 1'b0)
+    if (armed && bist_fail !== 1'b0 && !bist_fail_allowed)
       fail("bist_fail set");
     if (armed && !test_mode && !bist_start && bist_done !== 1'b0)
       fail("bist_done set outside memory BIST");
@@ -1555,50 +1561,73 @@ module rsc_lane_tb;
     end
   endtask
 
-  // Memory BIST, then traffic
+  // Memory BIST. A start must clear the fail bit within a few cycles, and a
+  // fault that appears once done is set must leave fail alone, because the
+  // engine has stopped reading.
+  task automatic bist_run(bit faulty);
+    longint start = cycle;
+    bist_start = 1'b1;
+    while (bist_done !== 1'b1) begin
+      if (cycle - start > BIST_MAX_CYCLES)
+        abort($sformatf("bist_done not set %0d cycles after bist_start", BIST_MAX_CYCLES));
+      if (cycle - start == BIST_CLEAR_CYCLES) begin
+        if (bist_fail !== 1'b0)
+          fail($sformatf("bist_fail still set %0d cycles after bist_start", BIST_CLEAR_CYCLES));
+        bist_fail_allowed = faulty;
+      end
+      wait_cycles(1);
+    end
+    $display("FIGURE lane_bist_cycles %0d", cycle - start);
+    if (cycle - start < BIST_MIN_CYCLES)
+      fail($sformatf("bist_done after %0d cycles, too soon for March C- over 128 words", cycle - start));
+    if (faulty && bist_fail !== 1'b1)
+      fail($sformatf("no BIST fail with %s read bit %0d stuck at 1", FAULT_MACRO, FAULT_BIT));
+    repeat (20) begin
+      wait_cycles(1);
+      if (bist_done !== 1'b1 || bist_fail !== faulty)
+        fail($sformatf("after BIST done: bist_done %b bist_fail %b", bist_done, bist_fail));
+    end
+    if (!faulty) begin
+      rsc_fault_pkg::set_fault(FAULT_MACRO, FAULT_BIT, 1'b1);
+      repeat (20) begin
+        wait_cycles(1);
+        if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+          fail($sformatf("a fault after BIST done changed its status: bist_done %b bist_fail %b", bist_done,
+                         bist_fail));
+      end
+      rsc_fault_pkg::clear_fault();
+    end
+    bist_start = 1'b0;
+    start = cycle;
+    while (bist_done !== 1'b0) begin
+      if (cycle - start > 16)
+        abort("bist_done still set 16 cycles after bist_start fell");
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+  endtask
+
   task automatic test_bist();
-    longint start;
     configure(1'b1, 1'b0, 16'h0100, CAP_BYTES_MAX, 64);
     reset_lane();
     test_mode = 1'b1;
     wait_cycles(4);
 
-    for (int run = 0; run < 3; run++) begin
-      bist_start = 1'b1;
-      start = cycle;
+    bist_run(1'b0);
 
-      // abort by a falling request
-      if (run == 1) begin
-        wait_cycles(300);
-        bist_start = 1'b0;
-        wait_cycles(int'(BIST_MIN_CYCLES) * 2);
-        if (bist_done !== 1'b0)
-          fail("bist_done set after the request fell mid-run");
-        continue;
-      end
+    // abort by a falling request
+    bist_start = 1'b1;
+    wait_cycles(300);
+    bist_start = 1'b0;
+    wait_cycles(int'(BIST_MIN_CYCLES) * 2);
+    if (bist_done !== 1'b0)
+      fail("bist_done set after the request fell mid-run");
 
-      while (bist_done !== 1'b1) begin
-        if (cycle - start > BIST_MAX_CYCLES)
-          abort($sformatf("bist_done not set %0d cycles after bist_start", BIST_MAX_CYCLES));
-        wait_cycles(1);
-      end
-      $display("FIGURE lane_bist_cycles %0d", cycle - start);
-      if (cycle - start < BIST_MIN_CYCLES)
-        fail($sformatf("bist_done after %0d cycles, too soon for March C- over 128 words", cycle - start));
-      repeat (20) begin
-        wait_cycles(1);
-        if (bist_done !== 1'b1 || bist_fail !== 1'b0)
-          fail($sformatf("after BIST done: bist_done %b bist_fail %b", bist_done, bist_fail));
-      end
-      bist_start = 1'b0;
-      start = cycle;
-      while (bist_done !== 1'b0) begin
-        if (cycle - start > 16)
-          abort("bist_done still set 16 cycles after bist_start fell");
-        wait_cycles(1);
-      end
-      wait_cycles(8);
-    end
+    // a stuck read bit in one register file, then a clean run again
+    rsc_fault_pkg::set_fault(FAULT_MACRO, FAULT_BIT, 1'b1);
+    bist_run(1'b1);
+    rsc_fault_pkg::clear_fault();
+    bist_run(1'b0);
 
     test_mode = 1'b0;
     wait_cycles(2);
