@@ -124,9 +124,10 @@ First review
        capture can read done without a fail that came a cycle later.
      - minor
      - Only done is synchronized; fail is held data read after done.
-     - top ``tap_bist`` on RTL; memory BIST of the final netlists through
-       the TAP, clean and with a stuck read bit in each of the 44 macros in
-       turn (passing, run 8)
+     - top ``tap_bist`` on RTL and netlists, with a stuck read bit in a
+       staging macro and in a lane register file (passing, run 9); memory
+       BIST of the final netlists through the TAP, clean and with a stuck
+       read bit in each of the 44 macros in turn (passing, run 9)
 
 Second review
 -------------
@@ -188,3 +189,76 @@ Second review
        segments carry 4 payload bytes.
      - top ``merge_rules`` (zero-length segments); lane ``collisions``
        (passing)
+
+Findings on the first full pass
+-------------------------------
+
+These came from reading the records of run 8, the first pass that signed
+off both levels. Each has a run record with its figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Hold repair is a sixth of the placed cells: 2,669 of 16,692 in the
+       lane and 12,812 of 79,988 at the top. Counted by class, 1,448 and
+       8,204 sit on scan links between flops of different clock leaves,
+       884 on the lane's inputs and 2,886 on the top's receive inputs, and
+       repair padded ends that already met its margin.
+     - moderate
+     - Chains regrouped by clock leaf after the tree, hold repair at missed
+       ends only and with the kit's delay cells, the lane's functional
+       inputs given the 30 ps least delay of the top's link registers, and
+       8 ps more hold in hand at the register files in the flow.
+     - ``make hold-buffers`` and flat timing, run 9: 229 hold buffers in
+       the lane (1.6%) and 2,334 at the top (3.3%), hold +11.1 and +7.8 ps,
+       flat +7.7 ps
+   * - F2
+     - ``make signoff`` ran the command and the floorplan checks but not
+       the project's own checks, so no single run said whether the block
+       was signed off.
+     - moderate
+     - ``make signoff`` builds every level to its views, runs the command on
+       the lane and the top and every own check, and writes one summary.
+     - run 9, from an empty build folder
+   * - F3
+     - The sizes are far from the plan (lane 11,288 cells against 25,000,
+       top 44,251 against 16,000) and the specification does not say where
+       the top's cells go.
+     - minor
+     - A size table of every unit with the derivation of each large queue
+       in the specification. Structures deeper than the rate needs are
+       listed with their savings and left as they are, since each changes
+       a checked rate or allowance and the frozen outline.
+     - ``make unit-sizes``; open items in the specification
+   * - F4
+     - The memory models never return a wrong word, so BIST cannot fail in
+       a bench, the BIST fail branch was excluded from coverage, and the
+       read enable and a comparator bit survived as mutants.
+     - moderate
+     - A read-fault hook in the models, set by a package of the benches;
+       the BIST runs of both benches expect a fail in a named macro.
+       Coverage exclusions removed.
+     - lane ``bist``, top ``tap_bist``, sign-off run 9: coverage 100%
+       without exclusions, mutants lane 29 of 30 and top 30 of 30; the
+       lane's tick-wrap compare survives (4.2 million cycles)
+   * - F5
+     - The floorplan IR estimate reads the top at 4.13% against sign-off's
+       1.51%, for no known reason.
+     - serious
+     - Cause found: sign-off's analysis joins each lane into one node, the
+       estimate spreads a lane's current along its pins. The estimate is
+       the better model and reads the top over its 2.0% budget. Open.
+     - run 9 record and the floorplan document
+   * - F6
+     - The records give slacks but not the paths behind them.
+     - minor
+     - The three worst setup and hold paths of each level in func mode at
+       the binding corner, with the units they cross and their depth.
+     - run 9 record (``tests/timing/worst_paths.py``)

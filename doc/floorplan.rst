@@ -374,12 +374,12 @@ of their flow constraints: timing-driven global placement, electrical repair
 and detailed placement, with a database after global placement and after
 detailed placement.
 
-=========  =============  ======================  ===========
+=========  =============  =======================  ============
 level      utilization    WNS before/after stitch  TNS ps
-=========  =============  ======================  ===========
+=========  =============  =======================  ============
 rsc_lane   54.0%, 55.3%   +46.8 / +40.8            0
 mirid_rsc  76.5%, 79.1%   -6.1 / -16.7             not recorded
-=========  =============  ======================  ===========
+=========  =============  =======================  ============
 
 These come from run 3 of the run records, with ideal clocks and
 estimated wires at the slow corner. Utilization is given at the start and at

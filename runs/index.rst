@@ -165,3 +165,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 12,315 (routed cells, sign-off)
      - `both levels signed off <008_signoff_pass.rst>`_
+   * - 9
+     - 28db243
+     - rsc_lane
+     - make signoff from an empty build, PASS
+     - +90.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 2,450 (routed cells, sign-off)
+     - `hold repair at its cause <009_hold_at_cause.rst>`_
+   * - 9
+     - 28db243
+     - mirid_rsc
+     - make signoff from an empty build, PASS
+     - +47.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 11,597 (routed cells, sign-off)
+     - `hold repair at its cause <009_hold_at_cause.rst>`_

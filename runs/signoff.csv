@@ -1,19 +1,19 @@
 name,figure,value
 mirid_rsc,bench_rx_beats_per_kcycle,1000
 mirid_rsc,bench_single_flow_beats_per_kcycle,929
-mirid_rsc,cell_area_um2,12314.7
+mirid_rsc,cell_area_um2,11597.3
 mirid_rsc,core_area_um2,74087.9
 mirid_rsc,die_area_um2,76424.9
 mirid_rsc,excepted_endpoints,2118
 mirid_rsc,exceptions,22
-mirid_rsc,hold_slack_ns,0.007392
+mirid_rsc,hold_slack_ns,0.007844
 mirid_rsc,max_delays_ns,18
 mirid_rsc,period_ns,1
-mirid_rsc,power_mw,433.734
-mirid_rsc,setup_slack_ns,0.037422
+mirid_rsc,power_mw,431.961
+mirid_rsc,setup_slack_ns,0.047904
 mirid_rsc,synth_cells,44251
 mirid_rsc,timed_endpoints,117785
-mirid_rsc,wire_length_um,739462
+mirid_rsc,wire_length_um,731896
 rsc_lane,bench_cycles,12063
 rsc_lane,bench_lane_aging_closes,934
 rsc_lane,bench_lane_aging_late_max_cycles,129
@@ -24,15 +24,15 @@ rsc_lane,bench_lane_records_held,7
 rsc_lane,bench_lane_records_per_kcycle,500
 rsc_lane,bench_lane_records_per_kcycle_late_credit,500
 rsc_lane,bench_lane_verdict_latency_cycles,5
-rsc_lane,cell_area_um2,2652.13
+rsc_lane,cell_area_um2,2449.98
 rsc_lane,core_area_um2,8907.18
 rsc_lane,die_area_um2,9041.06
 rsc_lane,excepted_endpoints,0
 rsc_lane,exceptions,6
-rsc_lane,hold_slack_ns,0.006196
+rsc_lane,hold_slack_ns,0.011101
 rsc_lane,period_ns,1
-rsc_lane,power_mw,83.9906
-rsc_lane,setup_slack_ns,0.135265
+rsc_lane,power_mw,83.7848
+rsc_lane,setup_slack_ns,0.090498
 rsc_lane,synth_cells,11288
 rsc_lane,timed_endpoints,27834
-rsc_lane,wire_length_um,182712
+rsc_lane,wire_length_um,187498
