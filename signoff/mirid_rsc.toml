@@ -165,3 +165,19 @@ reason = "a slave without wait states treats sequential and nonsequential transf
 what = "unread_input"
 names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable bit above bit 15"
+
+# planted hazards
+# the first beat of an OPEN frame waits until every descriptor offered before it is accepted whole
+[[fault]]
+patch = "tests/faults/open_frame_hold.patch"
+fails = "bench:run/test=backpressure"
+
+# the same, for the close of the old group of its own number, queued in the cycle the OPEN frame pairs
+[[fault]]
+patch = "tests/faults/open_frame_own_close.patch"
+fails = "bench:run/test=backpressure"
+
+# the merger's context forward, seen through a lane at the top
+[[fault]]
+patch = "tests/faults/same_flow_bypass.patch"
+fails = "bench:run/test=single_flow"

@@ -49,3 +49,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched in the layout flow, so the netlist gains the chain wiring there"
+
+# planted hazards
+# a record two cycles behind another of its flow must see the context still in the write-back register
+[[fault]]
+patch = "tests/faults/same_flow_bypass.patch"
+fails = "bench:run/test=same_flow"
+
+# a group may reach CAP_BYTES exactly, and closes with cause CAP when it does
+[[fault]]
+patch = "tests/faults/group_cap_off_by_one.patch"
+fails = "bench:run/test=collisions"
+
+# a record as long as CAP_BYTES is bypassed, since only a shorter one opens a group
+[[fault]]
+patch = "tests/faults/open_cap_off_by_one.patch"
+fails = "bench:run/test=collisions"
