@@ -41,7 +41,12 @@ set gds_files {}
 foreach vt {R L SL} {
   lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-lappend gds_files $lane_gds
+
+# The merge adds a second copy of a cell that two streams hold, so the kit's
+# cells are emptied in a copy of the lane's stream first.
+puts [exec klayout -zz -rd lane=$lane_gds -rd out=$build_dir/lane_stream.gds -rd kit=$gds_files \
+  -r flow/mirid_rsc/lane_stream.py 2>@1]
+lappend gds_files $build_dir/lane_stream.gds
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $build_dir/final.lyt \
   --lef-files {*}$lefs --reference-dir $build_dir
