@@ -129,7 +129,7 @@ mirid_rsc.floorplan.inputs := $(mirid_rsc.views)
 mirid_rsc.final_views := $(BUILD)/rsc_lane/views/rsc_lane.lef $(foreach corner,slow fast,$(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib)
 mirid_rsc.cts.inputs := $(mirid_rsc.final_views)
 mirid_rsc.route.inputs := $(mirid_rsc.final_views)
-mirid_rsc.final.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/final.gds
+mirid_rsc.final.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/final.gds flow/mirid_rsc/lane_stream.py
 mirid_rsc.cts.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.route.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.final.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
@@ -232,22 +232,91 @@ rsc_lane-early: $(BUILD)/rsc_lane/place.odb
 mirid_rsc-early: $(BUILD)/mirid_rsc/synth.v $(foreach corner,slow typical fast,$(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib)
 	signoff run signoff/mirid_rsc.toml --early $< -D lane_views=$(BUILD)/rsc_lane/abstract --out $(BUILD)/signoff/mirid_rsc-early
 
-# Hand-off views of both levels: stream, abstract, timing views and parasitics
-# of each corner, netlist and constraints, under BUILD/LEVEL/views
-handoff: $(foreach level,$(LEVELS),$(level)-views)
+# Views of both levels for integration: stream, abstract, timing view and
+# parasitics of each corner, netlist, under BUILD/LEVEL/views
+.PHONY: views
+views: $(foreach level,$(LEVELS),$(level)-views)
+
+# Hand-off of both levels under BUILD/handoff, a folder a level and a
+# MANIFEST: the views, the constraints of each mode as the timer holds them on
+# the final layout, the scan chains and the IR figures. The IR figures come
+# from the level's sign-off report, which must have read the same stream, so
+# the hand-off follows a sign-off run of both levels.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_scan.json $(1)_ir.csv)
+mode_sdcs = constraints/$(1)/$(2).sdc $(shell sed -n 's:^ *source *\(constraints/[^ ]*\).*:\1:p' constraints/$(1)/$(2).sdc 2>/dev/null)
+
+handoff: $(foreach level,$(LEVELS),$(level)-views) $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/MANIFEST: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) flow/handoff/manifest.py FORCE
+	@flow/handoff/manifest.py $(HANDOFF) $(filter $(HANDOFF)/%,$^)
+
+# The chain order is written by the clock tree stage
+$(BUILD)/%/scan_order.txt: $(BUILD)/%/cts.odb ;
+
+# Views as written, and the stream once each block in it is seen to hold
+# the block's own layout
+define handoff_level
+$(addprefix $(HANDOFF)/$(1)/,$(filter-out %.gds,$(call handoff_views,$(1)))): $(HANDOFF)/$(1)/%: $(call stage_output,$(1),views)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$$* $$@
+
+$(HANDOFF)/$(1)/$(1).gds: $(call stage_output,$(1),views) flow/handoff/check_gds.py $(foreach block,$($(1).blackboxes),$(HANDOFF)/$(block)/$(block).gds)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1).gds $$@
+	$(HANDOFF_PYTHON) flow/handoff/check_gds.py $$@ --top $(1) $(foreach block,$($(1).blackboxes),--block $(block)=$(HANDOFF)/$(block)/$(block).gds)
+
+$(HANDOFF)/$(1)/$(1)_scan.json: flow/handoff/scan_chains.py $(BUILD)/$(1)/scan_order.txt $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_shift.sdc \
+  $(foreach block,$($(1).blackboxes),$(BUILD)/$(block)/scan_order.txt $(HANDOFF)/$(block)/$(block).v)
+	flow/handoff/scan_chains.py --design $(1) --chains $(BUILD)/$(1)/scan_order.txt --netlist $(HANDOFF)/$(1)/$(1).v \
+	  --shift-sdc $(HANDOFF)/$(1)/$(1)_shift.sdc -o $$@ \
+	  $(foreach block,$($(1).blackboxes),--block $(block) $(BUILD)/$(block)/scan_order.txt $(HANDOFF)/$(block)/$(block).v)
+
+$(HANDOFF)/$(1)/$(1)_ir.csv: flow/handoff/ir_figures.py $(HANDOFF)/$(1)/$(1).gds $(wildcard $(BUILD)/signoff/$(1)/report.json)
+	flow/handoff/ir_figures.py --design $(1) --gds $(HANDOFF)/$(1)/$(1).gds -o $$@ $(BUILD)/signoff/$(1)/report.json
+endef
+
+# Constraints of one mode, written in a session of their own
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call stage_output,$(1),views) flow/handoff/write_sdc.tcl flow/handoff/check_sdc.py $(call mode_sdcs,$(1),$(2))
+	@mkdir -p $$(@D)
+	@echo "$(2) constraints of $(1)"
+	@$($(1)_stage_env) $($(1).views.env) SDC_MODE=$(2) SDC_OUT=$$@ $(PNR_CMD) flow/handoff/write_sdc.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1; }
+	flow/handoff/check_sdc.py --design $(1) $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Read-back of the top's hand-off views in a fresh timing session, set beside
+# the sign-off run's port slacks, and the hand-off stream against the one that
+# sign-off checked. Run once for a release record.
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF)/MANIFEST
+	HANDOFF_DIR=$(HANDOFF)/mirid_rsc READBACK_OUT=$(CHECKS)/readback openroad -no_init -no_splash -exit tests/handoff/readback_top.tcl
+	tests/handoff/compare_ports.py $(CHECKS)/readback/readback_top.csv $(BUILD)/signoff/mirid_rsc
+	$(foreach level,$(LEVELS),$(HANDOFF_PYTHON) tests/handoff/gds_signed_off.py $(HANDOFF)/$(level)/$(level).gds \
+	  --gds $(BUILD)/$(level)/final.gds --report $(BUILD)/signoff/$(level)/report.json &&) true
 
 # The top's IR feed points, at the bumps, for sign-off's [power] table
 signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 	cp $(BUILD)/mirid_rsc/ir/sources.toml $@
 
-# Sign-off of the block: every level built to its hand-off views, the sign-off
-# command on each level (the lane first), the floorplan checks and every check
-# of the project's own, each run to the end, then one summary of all verdicts.
+# Sign-off of the block: every level built to its views, the sign-off command
+# on each level (the lane first), the hand-off, the floorplan checks and every
+# check of the project's own, each run to the end, then one summary of all
+# verdicts.
 # The summary goes to BUILD/signoff/summary.txt and the target fails if any
 # step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := handoff ir-sources rsc_lane-signoff mirid_rsc-signoff rsc_lane-floorplan-check mirid_rsc-floorplan-check \
-  rtl-checks final-checks hold-buffers flat-timing
+SIGNOFF_STEPS := views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff rsc_lane-floorplan-check mirid_rsc-floorplan-check \
+  rtl-checks final-checks hold-buffers flat-timing lane-power
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; summary=$(BUILD)/signoff/summary.txt; failed=0; begin=$$(date +%s); \
@@ -301,6 +370,15 @@ final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	tests/bist/run.py --out $(CHECKS)/bist/mirid_rsc $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
 	$(foreach level,$(LEVELS),tests/metrics/vt_mix.py $(BUILD)/$(level)/final.v &&) true
 	openroad -no_init -no_splash -exit -python tests/metrics/utilization.py $(BUILD)/rsc_lane/place.def 53 55
+
+# Each lane's power under the top's workload, and how often the staging
+# banks write one bank and read the other, from the final netlists. It
+# compares with the lane's own sign-off run, so it follows a whole sign-off.
+.PHONY: lane-power
+lane-power:
+	tests/power/lane_power.py --out $(CHECKS)/power --spef $(BUILD)/rsc_lane/views/rsc_lane_typical.spef \
+	  --signoff-lane $(BUILD)/signoff/rsc_lane/report.json \
+	  $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
 
 # Flat timing reads the netlists and parasitics that sign-off writes, so it
 # follows a whole sign-off run of both levels (or one with --only parasitics)
