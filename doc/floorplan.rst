@@ -318,8 +318,9 @@ drop at the typical corner, so the budgets are 14.0 mV for the top and
 2.8 mV for a lane of the 0.70 V supply.
 
 The power is what the first whole sign-off runs measured (run 7): 84 mW a
-lane, 77 mW of it in the register files (their Liberty power of 5.4 mW each
-and the 3 mW that the limits add), and 434 mW at the top with its lanes.
+lane, 77 mW of it in the register files (their Liberty power of about
+5.6 mW each and the 3 mW that the limits add), and 434 mW at the top with
+its lanes.
 That is about twice the plan's estimate of 205 mW, because the limits' SRAM
 power comes on top of the models' Liberty power. The estimate spreads the
 logic power by area after a quick placement on the floorplan, takes the

@@ -356,5 +356,5 @@ What was not done
 - The lane's tick-wrap compare stays a surviving mutant. It matters only
   once the 16-bit tick has wrapped, 4,194,304 cycles after reset, and no
   input can load the tick or the ages.
-- The top's receive inputs keep about 3_NOTE hold cells, for the
+- The top's receive inputs keep 1,133 hold cells, for the
   reason above.
