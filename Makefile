@@ -133,9 +133,13 @@ mirid_rsc.final.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/final.gds f
 mirid_rsc.cts.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.route.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.final.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
-mirid_rsc.views.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/views/rsc_lane_typical.lib
+mirid_rsc.views.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/views/rsc_lane_typical.lib \
+  $(BUILD)/mirid_rsc/final.gds $(BUILD)/mirid_rsc/final.v
+rsc_lane.views.inputs := $(BUILD)/rsc_lane/final.gds $(BUILD)/rsc_lane/final.v
 mirid_rsc.views.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
-$(BUILD)/rsc_lane/final.gds: $(BUILD)/rsc_lane/final.odb ;
+# The views copy the final stream and netlist, which the final stage writes
+# beside its database
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v: $(BUILD)/$(level)/final.odb ;))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/abstract/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/abstract/rsc_lane.lef ;))
 $(foreach corner,slow typical fast,$(eval $(BUILD)/rsc_lane/views/rsc_lane_$(corner).lib: $(BUILD)/rsc_lane/views/rsc_lane.lef ;))
 
