@@ -187,3 +187,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,597 (routed cells, sign-off)
      - `hold repair at its cause <009_hold_at_cause.rst>`_
+   * - 10
+     - ab9c661
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +90.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 2,450 (routed cells, sign-off)
+     - `Release 1.0 <010_release.rst>`_
+   * - 10
+     - ab9c661
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +47.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 11,597 (routed cells, sign-off)
+     - `Release 1.0 <010_release.rst>`_
