@@ -156,3 +156,7 @@ Not run, or not judged
   this record; it runs again on this landing.
 - The hand-off read-back is a one-time record and no part of ``make
   signoff``.
+- Both builder faults are first caught in the random-ready part of the
+  ``backpressure`` run (cycle 204). The directed step in which an OPEN
+  frame waits behind the close of its own group number is not shown to
+  catch either of them on its own.
