@@ -23,11 +23,13 @@ set supply 0.70
 set_kit_resistances
 set_power_map $ir_logic_watts [dict create fakeram_256x128 $ir_staging_watts rsc_lane $ir_lane_watts]
 
-# Feed points: the middle of each M9 strap under a pad, at three heights. A
-# single point a bump read about twice the drop of these.
+# Feed points: each M9 strap wholly under a pad, at five heights over the
+# middle four fifths of the pad. A single point a bump read about twice the
+# drop of three points a strap.
 source flow/mirid_rsc/bumps.tcl
 set block [ord::get_db_block]
 set half [expr {$bump_size / 2}]
+set offsets [lmap step {-2 -1 0 1 2} {expr {0.4 * $step * $half}}]
 set feeds {}
 foreach net {VDD VSS} {
   set points {}
@@ -43,10 +45,10 @@ foreach net {VDD VSS} {
         }
         set strap_x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
         set strap_width [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]
-        if {abs($strap_x - $x) > $half} {
+        if {abs($strap_x - $x) > $half - $strap_width / 2} {
           continue
         }
-        foreach offset [list [expr {-$half / 2}] 0 [expr {$half / 2}]] {
+        foreach offset $offsets {
           lappend points [list $strap_x [expr {$y + $offset}] $strap_width]
         }
       }

@@ -27,9 +27,23 @@ add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
-# Lanes: the M7 straps land on their M6 pin straps
+# Lanes: dense M7 over their M6 pin straps
+# The lanes draw most of the current at the strip's two ends, beyond the
+# outermost bumps of one rail or the other, and few signals of the top cross
+# them. Straps at a quarter of the core's pitch carry that current north and
+# south and tie every piece of the lanes' pins to M8.
+# The pattern is kept symmetric and clear of both ends of a lane, because
+# the router reaches the pins at the lane's inner end on M7 too.
+set lane_width [ord::dbu_to_microns [[[ord::get_db] findMaster rsc_lane] getWidth]]
+set lane_m7_pair [expr {$lane_m7_pitch / 2 + $m7_width}]
+set lane_m7_straps [expr {int(floor(($lane_width - 2 * $lane_m7_clearance - $lane_m7_pair) / $lane_m7_pitch)) + 1}]
+set lane_m7_span [expr {($lane_m7_straps - 1) * $lane_m7_pitch + $lane_m7_pair}]
+set lane_m7_offset [expr {round((($lane_width - $lane_m7_span) / 2 + $m7_width / 2) / 0.004) * 0.004}]
 define_pdn_grid -name lanes -macro -cells rsc_lane
+add_pdn_stripe -grid lanes -layer M7 -width $m7_width -spacing [expr {$lane_m7_pitch / 2 - $m7_width}] \
+  -pitch $lane_m7_pitch -offset $lane_m7_offset -number_of_straps $lane_m7_straps
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 
 # Staging macros: dense M5 off their M4 pins, up to the sparse M6
 define_pdn_grid -name staging -macro -cells fakeram_256x128 -halo 0

@@ -42,10 +42,14 @@ set m6_pitch 10.8
 set staging_m5_pitch 1.08
 set m7_width 0.544
 set m7_pitch 5.4
-set m8_width 1.6
-set m8_pitch 5.2
-set m9_width 1.6
-set m9_pitch 5.2
+set lane_m7_pitch 1.36
+set lane_m7_clearance 2.0
+# M8 and M9 straps stay under 0.5 um wide, where the spacing table asks
+# only 0.04 um, so that each rail covers 43% of both layers
+set m8_width 0.48
+set m8_pitch 1.12
+set m9_width 0.48
+set m9_pitch 1.12
 
 # Bumps
 set bump_pitch 50.0
