@@ -320,7 +320,7 @@ signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 # step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff rsc_lane-floorplan-check mirid_rsc-floorplan-check \
-  rtl-checks final-checks hold-buffers flat-timing lane-power
+  rtl-checks final-checks hold-buffers flat-timing lane-power flat-ir
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; summary=$(BUILD)/signoff/summary.txt; failed=0; begin=$$(date +%s); \
@@ -383,6 +383,18 @@ lane-power:
 	tests/power/lane_power.py --out $(CHECKS)/power --spef $(BUILD)/rsc_lane/views/rsc_lane_typical.spef \
 	  --signoff-lane $(BUILD)/signoff/rsc_lane/report.json \
 	  $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
+
+# The top's static drop with each lane's own grid and cells in place, since
+# sign-off joins a hardened block into one node. It reads sign-off's instance
+# power of both levels and the lanes' power under the top's workload, so it
+# follows lane-power.
+.PHONY: flat-ir
+flat-ir:
+	tests/power/flat_ir.py --top-def $(BUILD)/mirid_rsc/final.def --lane-def $(BUILD)/rsc_lane/final.def \
+	  --lef $(filter-out %_tech_1x_201209.lef,$(LEFS)) --sources signoff/mirid_rsc.sources.toml \
+	  --top-power $(BUILD)/signoff/mirid_rsc/power/instances.tsv --lane-power $(BUILD)/signoff/rsc_lane/power/instances.tsv \
+	  --lane-workload $(CHECKS)/power/sta --limits signoff/rsc_lane.limits.toml signoff/mirid_rsc.limits.toml \
+	  --out $(CHECKS)/ir --picture $(CHECKS)/ir/drop.png
 
 # Flat timing reads the netlists and parasitics that sign-off writes, so it
 # follows a whole sign-off run of both levels (or one with --only parasitics)

@@ -66,6 +66,7 @@ set macros [get_cells -quiet -filter "ref_name == $::env(POWER_MACRO)"]
 emit cells [llength [get_cells *]] [llength $macros]
 
 report_power -digits 6 -format json > $out/power.json
+report_power -instances [get_cells *] -digits 6 -format json > $out/instances.json
 if {[llength $macros]} {
   report_power -instances $macros -digits 6 -format json > $out/macros.json
 }
