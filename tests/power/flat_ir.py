@@ -437,7 +437,6 @@ def main():
     parser.add_argument("--pad-um", type=float, default=16.0, help="bump pad size")
     parser.add_argument("--judge", choices=("specification", "signoff"), default="specification")
     parser.add_argument("--grid-def", type=pathlib.Path, help="take the top's supply wires from this DEF")
-    parser.add_argument("--lump", action="store_true", help="also solve with each lane joined into one node")
     parser.add_argument("--picture", type=pathlib.Path, help="PNG of both rails' drop on the specification's basis")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -580,26 +579,24 @@ def main():
             for node, share in shares:
                 loads[node, 0] += share * cell[8] / args.volts
                 loads[node, 1] += share * cell[9] / args.volts
-        if args.lump:
-            # Sign-off's model, for comparison: each lane one node, tied to its pins through 1 mOhm
-            landing_nodes = collections.defaultdict(set)
-            for bottom, x, y, cuts, span_x, span_y, owner in rail.vias:
-                if owner == "top" and bottom == 6:
-                    node, _ = network.node_on(6, x, y, owner)
-                    if network.node_owner[node] != "top":
-                        landing_nodes[network.node_owner[node]].add(node)
-            lump_edges = [edge for edge in network.edges if edge[3] == "top"]
-            lump_loads = numpy.zeros((count + len(lanes), 2))
-            for slot, (name, *_) in enumerate(lanes):
-                for node in landing_nodes[name]:
-                    lump_edges.append((count + slot, node, 1e3, "top"))
-                members = numpy.array(network.node_owner, dtype=object) == name
-                lump_loads[count + slot] = loads[:count][members].sum(axis=0)
-            top_nodes = numpy.array(network.node_owner, dtype=object) == "top"
-            lump_loads[:count][top_nodes] = loads[top_nodes]
-            lumped = solve(count + len(lanes), lump_edges, fixed, lump_loads)
-            print(f"{net} lumped: lanes {[round(1e3 * value, 2) for value in lumped[count:, 1]]} mV, "
-                  f"worst top node {1e3 * lumped[:count][top_nodes, 1].max():.2f} mV (sign-off basis)")
+        # Sign-off's model beside it: each lane one node, tied to its pins through 1 mOhm
+        landing_nodes = collections.defaultdict(set)
+        for bottom, x, y, cuts, span_x, span_y, owner in rail.vias:
+            if owner == "top" and bottom == 6:
+                node, _ = network.node_on(6, x, y, owner)
+                if network.node_owner[node] != "top":
+                    landing_nodes[network.node_owner[node]].add(node)
+        top_nodes = numpy.array(network.node_owner, dtype=object) == "top"
+        lump_edges = [edge for edge in network.edges if edge[3] == "top"]
+        lump_loads = numpy.zeros((count + len(lanes), 2))
+        lump_loads[:count][top_nodes] = loads[top_nodes]
+        for slot, (name, *_) in enumerate(lanes):
+            if not landing_nodes[name]:
+                fail(f"{net}: no top via lands on {name}'s pins")
+            for node in landing_nodes[name]:
+                lump_edges.append((count + slot, node, 1e3, "top"))
+            lump_loads[count + slot] = loads[numpy.array(network.node_owner, dtype=object) == name].sum(axis=0)
+        lumped = solve(count + len(lanes), lump_edges, fixed, lump_loads)
         drops = solve(count, network.edges, fixed, loads)
 
         # Each lane alone, fed at the points where the top's vias land on its pins
@@ -648,7 +645,11 @@ def main():
             top_part = max(worst["top cell"][0], drops[pin_worst, column])
             flat = max(worst["top cell"][0], worst["lane cell"][0])
             percent = lambda volts: 100.0 * volts / args.volts
+            lumped_top = max(cell_drop(shares, lumped[:count, column]) for cell, shares in sinks if cell[1] == "top")
+            lumped_worst = max(lumped_top, lumped[count:, column].max())
             figures = {
+                "lumped_pct": percent(lumped_worst),
+                "lumped_lanes_pct": [round(percent(value), 3) for value in lumped[count:, column]],
                 "top_part_pct": percent(top_part),
                 "lane_pin_pct": percent(drops[pin_worst, column]),
                 "lane_pin_at_um": [round(value / units, 3) for value in network.node_xy[pin_worst]],
@@ -780,12 +781,12 @@ def summary(report, args):
     for basis in ("specification", "signoff"):
         power = report["run"][f"{basis}_mw"]
         lines.append(f"{basis} basis, mW: " + ", ".join(f"{key} {value:.1f}" for key, value in power.items()))
-    lines.append(f"{'rail':4} {'basis':13} {'top part':>9} {'lane pin':>9} {'top cell':>9} {'lane own':>9} "
+    lines.append(f"{'rail':4} {'basis':13} {'lumped':>7} {'top part':>9} {'lane pin':>9} {'top cell':>9} {'lane own':>9} "
                  f"{'flat':>7} {'sum x':>7} {'flat x':>7}")
     for net in NETS:
         for basis in ("specification", "signoff"):
             figures = report["rails"][net][basis]
-            lines.append(f"{net:4} {basis:13} {figures['top_part_pct']:8.2f}% {figures['lane_pin_pct']:8.2f}% "
+            lines.append(f"{net:4} {basis:13} {figures['lumped_pct']:6.2f}% {figures['top_part_pct']:8.2f}% {figures['lane_pin_pct']:8.2f}% "
                          f"{figures['top_cell_pct']:8.2f}% {figures['lane_own_pct']:8.2f}% {figures['flat_pct']:6.2f}% "
                          f"{figures['sum_scaled_pct']:6.2f}% {figures['flat_scaled_pct']:6.2f}%")
     for net in NETS:
