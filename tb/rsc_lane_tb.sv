@@ -1716,19 +1716,34 @@ module rsc_lane_tb;
     clear_link();
 
     wait_cycles(2);
-    case (test_name)
-      "workload": test_workload();
-      "rate_depth2": test_rate(2);
-      "rate": test_rate(META_DEPTH);
-      "latency": test_latency();
-      "same_flow": test_same_flow();
-      "collisions": test_collisions();
-      "aging": test_aging();
-      "credits": test_credits();
-      "reset": test_reset();
-      "bist": test_bist();
-      default: abort($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "rate_depth2", "rate", "latency", "same_flow", "collisions", "aging",
+                            "credits", "reset", "bist"}))
+      abort($sformatf("unknown test %s", test_name));
+
+    // Runs are separate if statements rather than the arms of one case. The
+    // simulator splits a long block into C++ functions only between top-level
+    // statements, and a case over every run became one 4.8 MB function that
+    // took 8 minutes to compile.
+    if (test_name == "workload")
+      test_workload();
+    if (test_name == "rate_depth2")
+      test_rate(2);
+    if (test_name == "rate")
+      test_rate(META_DEPTH);
+    if (test_name == "latency")
+      test_latency();
+    if (test_name == "same_flow")
+      test_same_flow();
+    if (test_name == "collisions")
+      test_collisions();
+    if (test_name == "aging")
+      test_aging();
+    if (test_name == "credits")
+      test_credits();
+    if (test_name == "reset")
+      test_reset();
+    if (test_name == "bist")
+      test_bist();
     finish_run();
   end
 
