@@ -2329,21 +2329,37 @@ module mirid_rsc_tb;
     power_up();
     send_bytes(garbage(2));
 
-    case (test_name)
-      "workload": line_rate(16, frame_count > 0 ? frame_count : 3000, "rx_beats_per_kcycle");
-      "single_flow": line_rate(0, frame_count > 0 ? frame_count : 1500, "single_flow_beats_per_kcycle");
-      "merge_rules": test_merge_rules();
-      "frames": test_frames();
-      "caps": test_caps();
-      "aging": test_aging();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "reset_domains": test_reset_domains();
-      "reset_crossing": test_reset_crossing();
-      "reset_random": test_reset_random();
-      "tap_bist": test_tap_bist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "single_flow", "merge_rules", "frames", "caps", "aging", "backpressure",
+                            "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist"}))
+      fail($sformatf("unknown test %s", test_name));
+
+    // Separate if statements, not one case, so that the simulator can give
+    // each run a C++ function of its own. It splits a long block only between
+    // top-level statements, and the case became one 12.9 MB function.
+    if (test_name == "workload")
+      line_rate(16, frame_count > 0 ? frame_count : 3000, "rx_beats_per_kcycle");
+    if (test_name == "single_flow")
+      line_rate(0, frame_count > 0 ? frame_count : 1500, "single_flow_beats_per_kcycle");
+    if (test_name == "merge_rules")
+      test_merge_rules();
+    if (test_name == "frames")
+      test_frames();
+    if (test_name == "caps")
+      test_caps();
+    if (test_name == "aging")
+      test_aging();
+    if (test_name == "backpressure")
+      test_backpressure();
+    if (test_name == "registers")
+      test_registers();
+    if (test_name == "reset_domains")
+      test_reset_domains();
+    if (test_name == "reset_crossing")
+      test_reset_crossing();
+    if (test_name == "reset_random")
+      test_reset_random();
+    if (test_name == "tap_bist")
+      test_tap_bist();
 
     wait_quiet();
     if (model.rx_data.size() != 0)
