@@ -84,6 +84,7 @@
       "+test=caps",
       "+test=aging",
       "+test=backpressure",
+      "+test=own_close",
       "+test=registers",
       "+test=reset_domains",
       "+test=reset_crossing",

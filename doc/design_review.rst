@@ -170,8 +170,9 @@ Second review
      - serious
      - The first beat of an OPEN frame waits until every earlier descriptor
        has been accepted.
-     - top ``backpressure`` (OPEN frame behind a close of the same group
-       with ``dma_dsc_tready`` low) (passing)
+     - top ``own_close`` (OPEN frame behind a close of the same group
+       with ``dma_dsc_tready`` low, also a step of ``backpressure``)
+       (passing)
    * - S4
      - The cap of 65,503 bytes fits the inner IPv6 length only. A Geneve
        frame with 8 option bytes has 110 bytes of headers inside the outer

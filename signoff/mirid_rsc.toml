@@ -170,12 +170,12 @@ reason = "no register has a writable bit above bit 15"
 # the first beat of an OPEN frame waits until every descriptor offered before it is accepted whole
 [[fault]]
 patch = "tests/faults/open_frame_hold.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=own_close"
 
 # the same, for the close of the old group of its own number, queued in the cycle the OPEN frame pairs
 [[fault]]
 patch = "tests/faults/open_frame_own_close.patch"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=own_close"
 
 # the merger's context forward, seen through a lane at the top
 [[fault]]

@@ -1713,9 +1713,35 @@ module mirid_rsc_tb;
     check_counters("after the lone groups");
   endtask
 
+  // The new flow takes the slot of group 0AB, so the close of the old group is queued in the cycle its OPEN frame
+  // pairs. The descriptor stream stays stalled until well after the OPEN frame could have left.
+  task automatic open_behind_own_close();
+    bit [GROUP_W-1:0] group = 9'h0AB;
+    rsc_flow a = make_flow(rng, group);
+    rsc_flow b = make_flow(rng, group);
+    step("an OPEN frame waits behind the close of its own group number");
+    send(a, a.next(30));
+    send(a, a.next(30));
+    wait_quiet();
+    dsc_stall = 1'b1;
+    send(b, b.next(30));
+    send(a, a.next(30, FLAGS_ACK | FLAGS_PSH));
+    wait_sent();
+    wait_cycles(300);
+
+    if (dma_dsc_tvalid !== 1'b1 || dma_dsc_tlast !== 1'b0 || dma_dsc_tdata[GROUP_W-1:0] !== group)
+      fail($sformatf("close of group %0d not offered on the stalled descriptor stream: tvalid=%b tlast=%b group=%0d",
+                     group, dma_dsc_tvalid, dma_dsc_tlast, dma_dsc_tdata[GROUP_W-1:0]));
+    if (model.pld.size() == 0 || !model.pld[0].first || model.pld[0].user.group != group)
+      fail($sformatf("OPEN frame of group %0d left while the close of the old group %0d waited on the descriptor stream",
+                     group, group));
+    else if (dma_pld_tvalid === 1'b1)
+      fail($sformatf("OPEN frame of group %0d offered while the close of the old group %0d waits", group, group));
+    dsc_stall = 1'b0;
+    wait_quiet();
+  endtask
+
   task automatic test_backpressure();
-    rsc_flow a;
-    rsc_flow b;
     configure(merging());
     make_pool(16, 10);
 
@@ -1746,19 +1772,7 @@ module mirid_rsc_tb;
     pld_ready_percent = 100;
     make_pool(16, 10);
 
-    step("an OPEN frame waits behind the close of its own group number");
-    a = make_flow(rng, 9'h0AB);
-    b = make_flow(rng, 9'h0AB);
-    send(a, a.next(30));
-    send(a, a.next(30));
-    wait_quiet();
-    dsc_stall = 1'b1;
-    send(b, b.next(30));
-    send(a, a.next(30, FLAGS_ACK | FLAGS_PSH));
-    wait_sent();
-    wait_cycles(300);
-    dsc_stall = 1'b0;
-    wait_quiet();
+    open_behind_own_close();
 
     step("a long payload stall fills the ring and stops the receive stream");
     pld_stall = 1'b1;
@@ -1772,6 +1786,13 @@ module mirid_rsc_tb;
     wait_quiet();
     flush_groups();
     check_counters("after the backpressure checks");
+  endtask
+
+  task automatic test_own_close();
+    configure(merging());
+    open_behind_own_close();
+    flush_groups();
+    check_counters("after the OPEN frame behind its own group's close");
   endtask
 
   task automatic test_registers();
@@ -2330,7 +2351,7 @@ module mirid_rsc_tb;
     send_bytes(garbage(2));
 
     if (!(test_name inside {"workload", "single_flow", "merge_rules", "frames", "caps", "aging", "backpressure",
-                            "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist"}))
+                            "own_close", "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist"}))
       fail($sformatf("unknown test %s", test_name));
 
     // Separate if statements, not one case, so that the simulator can give
@@ -2350,6 +2371,8 @@ module mirid_rsc_tb;
       test_aging();
     if (test_name == "backpressure")
       test_backpressure();
+    if (test_name == "own_close")
+      test_own_close();
     if (test_name == "registers")
       test_registers();
     if (test_name == "reset_domains")
