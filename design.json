@@ -88,7 +88,6 @@
       "+test=registers",
       "+test=reset_domains",
       "+test=reset_crossing",
-      "+test=reset_random",
       "+test=tap_bist"
     ]
   },

@@ -67,7 +67,7 @@ First review
        lost.
      - serious
      - 128 valid flops per lane, cleared by reset.
-     - top ``reset_domains``, ``reset_random``; lane ``reset``; four-state
+     - top ``reset_domains`` with its random resets; lane ``reset``; four-state
        reset check of the RTL and of the final netlists of both levels
        (passing, run 8)
    * - R7
@@ -85,7 +85,7 @@ First review
      - serious
      - Ready, valid and credit outputs forced low by the asynchronously
        asserted reset; the walker drops beats through the first ``tlast``.
-     - top ``reset_domains``, ``reset_crossing``, ``reset_random``
+     - top ``reset_domains`` with its random resets, ``reset_crossing``
        (passing)
    * - R9
      - The signals crossing the core-side staging macro were undercounted at

@@ -2375,8 +2375,10 @@ module mirid_rsc_tb;
       test_own_close();
     if (test_name == "registers")
       test_registers();
-    if (test_name == "reset_domains")
+    if (test_name == "reset_domains") begin
       test_reset_domains();
+      test_reset_random();
+    end
     if (test_name == "reset_crossing")
       test_reset_crossing();
     if (test_name == "reset_random")
