@@ -1,19 +1,19 @@
 name,figure,value
 mirid_rsc,bench_rx_beats_per_kcycle,1000
 mirid_rsc,bench_single_flow_beats_per_kcycle,929
-mirid_rsc,cell_area_um2,11597.3
+mirid_rsc,cell_area_um2,11592.6
 mirid_rsc,core_area_um2,74087.9
 mirid_rsc,die_area_um2,76424.9
 mirid_rsc,excepted_endpoints,2118
 mirid_rsc,exceptions,22
-mirid_rsc,hold_slack_ns,0.007844
+mirid_rsc,hold_slack_ns,0.007226
 mirid_rsc,max_delays_ns,18
 mirid_rsc,period_ns,1
-mirid_rsc,power_mw,431.961
-mirid_rsc,setup_slack_ns,0.047904
+mirid_rsc,power_mw,432.051
+mirid_rsc,setup_slack_ns,0.052083
 mirid_rsc,synth_cells,44251
 mirid_rsc,timed_endpoints,117785
-mirid_rsc,wire_length_um,731896
+mirid_rsc,wire_length_um,732809
 rsc_lane,bench_cycles,12063
 rsc_lane,bench_lane_aging_closes,934
 rsc_lane,bench_lane_aging_late_max_cycles,129
