@@ -92,7 +92,7 @@ if bench["plusargs"][0] != "+test=workload":
 bench_files = [ROOT / name for name in bench["files"]]
 bench_source = need(ROOT / "tb" / f"{bench['top']}.sv", "bench").read_text()
 warm = re.search(r"int warm = (\d+);", bench_source)
-default_frames = re.search(r'"workload": line_rate\(\d+, frame_count > 0 \? frame_count : (\d+)', bench_source)
+default_frames = re.search(r'test_name == "workload"\)\s*line_rate\(\d+, frame_count > 0 \? frame_count : (\d+)', bench_source)
 if not warm or not default_frames:
     fail(f"the measured part of the workload run is not found in {bench['top']}")
 warm = int(warm.group(1))
