@@ -263,3 +263,74 @@ off both levels. Each has a run record with its figures before and after.
      - The three worst setup and hold paths of each level in func mode at
        the binding corner, with the units they cross and their depth.
      - run 9 record (``tests/timing/worst_paths.py``)
+
+Findings on release 1.0
+-----------------------
+
+These came from reading the IR report and the integration notes of release
+1.0 (run 10) against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Both grid analyses count each memory at its model's Liberty power
+       plus the specification's figure, because sign-off adds
+       ``[power] macro_mw`` to Liberty. The specification gives the memories'
+       power for IR analysis as those figures alone, so the release gave no
+       drop on the specification's own basis (a lane counts 84 mW against
+       about 29 mW).
+     - serious
+     - The figure of record is the specification's basis: each memory at
+       its figure in place of Liberty, the logic and clock of both levels
+       at the top's peak workload. Sign-off's basis stays beside it as the
+       upper bound.
+     - ``make flat-ir`` in ``make signoff``, run 12; IR report
+   * - G2
+     - Sign-off's ``ir`` check joins each hardened lane into one node and
+       passes at 1.51%, while the flow's own estimate of the lanes' far ends
+       read 4.13% with no verdict.
+     - serious
+     - A step of ``make signoff`` with a verdict per rail: the lanes' grids
+       and cells placed into the top's, the top's part within 2.0% at peak
+       and the sum with each lane's own drop within 3% at 1.25 times peak.
+       It fails on the release 1.0 layout.
+     - ``make flat-ir``, runs 11 and 12 (the release 1.0 layout fails at 2.58% and
+       2.69%)
+   * - G3
+     - The release 1.0 grid had no margin at the lanes' ends: 2.26% of the
+       2.58% at lane 2's east end was M8 and M9 along the strip, beyond
+       the outermost VDD bump, with 0.23% under the pad, 0.08% down to the
+       lane's pins and 0.13% in the lane.
+     - serious
+     - M8 and M9 straps of 0.48 um at 1.12 um (43% of each layer a rail
+       against 31%), M7 at 1.36 um over the lanes, each pad fed over every
+       strap under it. No overflow, slack unchanged within a few ps.
+     - run 12 (before and after table)
+   * - G6
+     - Neither builder fault (the OPEN frame's wait dropped in whole, or for
+       the close of its own group number) is caught by the directed step of
+       ``backpressure``. Both first fail in its random-ready part, so the
+       step does not show the case it was written for.
+     - moderate
+     - A run ``own_close`` of that step alone, with two more checks from
+       the ordering rules at the end of the descriptor stall. Both
+       ``[[fault]]`` entries name it. The random resets moved into
+       ``reset_domains``, since a bench lists twelve runs at most.
+     - top ``own_close``, sign-off ``faults`` in run 12 (both caught at
+       cycle 161)
+   * - G7
+     - CI took 51 minutes against its 20-minute aim. The lane bench alone
+       took 20, because one C++ function held every run of the bench.
+     - moderate
+     - Each bench picks its run with one ``if`` a run, so the simulator
+       splits the run block into functions that compile in parallel. Every
+       step of CI stays.
+     - lane bench step 1,374 to 372 s, top 855 to 569 s; CI time in the
+       README

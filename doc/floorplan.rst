@@ -295,77 +295,70 @@ M2     rails                                     0.018     0.54
 M5     straps in the center                      0.12      2.16
 M5     straps over each staging macro            0.12      1.08
 M6     sparse straps                             0.288     10.8
-M7     straps into the lanes and the center      0.544     5.4
-M8     straps along the strip                    1.6       5.2
-M9     straps under the bumps                    1.6       5.2
+M7     straps over the center and the channels   0.544     5.4
+M7     straps over the lanes                     0.544     1.36
+M8     straps along the strip                    0.48      1.12
+M9     straps under the bumps                    0.48      1.12
 =====  ========================================  ========  ========
 
-M8 and M9 carry only power and cover 62% of their layer, because their sheet
-resistance is about that of the thin layers. M6 is sparse over the whole top,
-since it carries the crossing over the staging area. The center's cells draw
-too little current for the longer M5 runs to matter. Vias between M6 and M7,
-and M7 and M8, have a cut pitch of 0.078 um, and those between M8 and M9 of
-0.114 um, to keep the via arrays inside the V6 to V8 spacing.
+M8 and M9 carry only power, and the top routes its signals on M2 to M7. Their
+straps stay under 0.5 um wide, where the spacing table asks only 0.04 um, so
+at 0.08 um apart each rail covers 43% of both layers. Wider straps need 1 um
+between them, and the 1.6 um straps of release 1.0 covered only 31% a rail.
+The lanes draw most of the block's current, at the strip's two ends,
+where the outermost bump of one rail or the other lies more than 50 um from
+the edge, so M7 runs at a quarter of the center's pitch over the lanes and
+lands on every piece of their M6 pins. That pattern keeps 2.7 um clear of
+both ends of a lane, because the router reaches the lane's pins from M7 too.
+M6 is sparse over the whole top, since it carries the crossing over the
+staging area. The center's cells draw too little current for the longer M5
+runs to matter. Vias between M6 and M7, and M7 and M8, have a cut pitch of
+0.078 um, and those between M8 and M9 of 0.114 um, to keep the via arrays
+inside the V6 to V8 spacing.
 
 IR budget
 ~~~~~~~~~
 
 The limit is 3% static drop on each rail at 1.25 times the peak power. Drop is
-linear in current, so this is 2.4% at the peak, which is what sign-off
-simulates. The two levels add, so the top gets 2.0% (bumps to lane pins and
-top cells) and each lane 0.4% (its pins to its cells). Sign-off judges the
-drop at the typical corner, so the budgets are 14.0 mV for the top and
-2.8 mV for a lane of the 0.70 V supply.
+linear in current, so this is 2.4% at the peak. The two levels add, so the
+top gets 2.0% (bumps to lane pins and top cells) and each lane 0.4% (its pins
+to its cells). The drop is judged at the typical corner, so the budgets are
+14.0 mV for the top and 2.8 mV for a lane of the 0.70 V supply.
 
-The power is what the first whole sign-off runs measured (run 7): 84 mW a
-lane, 77 mW of it in the register files (their Liberty power of about
-5.6 mW each and the 3 mW that the limits add), and 434 mW at the top with
-its lanes.
-That is about twice the plan's estimate of 205 mW, because the limits' SRAM
-power comes on top of the models' Liberty power. The estimate spreads the
-logic power by area after a quick placement on the floorplan, takes the
-kit's sheet and via resistances (M7 to M9 0.40 ohm a square), and feeds the
-top at three points on each M9 strap under a bump's 16 um pad, as sign-off
-does, and the lane over its M6 pins every micron.
+The power of record is the specification's basis: each memory at the
+specification's figure (3 mW a register file, 6 mW a staging SRAM) and the
+logic of both levels at the top's peak workload, 191.4 mW in all and
+29.4 mW a lane. Sign-off's basis, which adds the figure to each memory's
+Liberty power and counts each lane at its own bench, gives 432 mW and is
+kept beside it (IR report, Power basis).
 
-=====  ====  ======  ========  ===========
-level  net   budget  estimate  sign-off
-=====  ====  ======  ========  ===========
-lane   VDD   0.4%    0.42%     0.373%
-lane   VSS   0.4%    0.33%     0.288%
-top    VDD   2.0%    4.13%     1.51%
-top    VSS   2.0%    3.94%     1.33%
-=====  ====  ======  ========  ===========
+Sign-off's analysis joins each lane into one node, so the top's own check
+``make flat-ir`` stands in for the lanes' part: it places the lanes' grids,
+cells and register-file pins into the top's grid and solves each rail fed
+at the bumps. Figures at peak, run 12 (IR report, Static drop):
 
-The sign-off figures are on the final layouts (lane run 8, top run 8). The
-two analyses of the top see the same grid, the same 434 mW, the same sheet
-and via resistances and the same 138 feed points a rail, and they still
-differ by three times, because they model a lane differently. The estimate
-draws each lane's 120 mA evenly along the lane's M6 pins, so the current of
-the lanes' far ends crosses the top's M8 and M9 from the outermost bump
-columns, about 50 um away, and its worst point is at the east end of lane 2
-(780.4, 91.5 um). Sign-off's analysis joins each lane into one node, tied
-through 1 mOhm to each of its 140 pin shapes, so a lane acts as an ideal
-conductor and draws its current where the top's grid is strongest. Joining
-each lane into one node in the estimate's own network gives 1.33% and 1.38%,
-next to sign-off's figures.
+=====  ====  ======  ==========================  ========================
+level  net   budget  flat, specification basis   sign-off's ``ir`` check
+=====  ====  ======  ==========================  ========================
+top    VDD   2.0%    1.55%                       1.06% (sign-off's basis)
+top    VSS   2.0%    1.66%                       1.06% (sign-off's basis)
+lane   VDD   0.4%    0.15%                       0.375% (sign-off's basis)
+lane   VSS   0.4%    0.17%                       0.288% (sign-off's basis)
+=====  ====  ======  ==========================  ========================
 
-A lane cannot conduct like that: its M6 pins carry current lengthwise at
-about 7 ohm a square, against about 1.3 for the top's M8. The estimate is
-therefore the better model of the real drop, and sign-off's top figure is
-optimistic by about the lateral drop to the lanes' far ends. With the lane's
-own 0.37%, the estimate gives about 4.5% from bump to lane cell, over the
-2.4% at peak that the limit allows. M8 and M9 already cover 62% of their
-layers and the bump array is fixed, so closing this needs a change of plan
-(the lanes' power, or feed over the lanes' ends on M7), and it stays open.
-Note that the power is itself conservative, since each lane counts with its
-own bench's load and register-file power, so the real margin is not known
-until a lane is analyzed at the top's workload.
-The estimate stays in the flow as a warning. With the wire estimate's
-resistances the estimate had read 1.42% at the top, about 30 times too good
-on the wide straps. ``flow/mirid_rsc/ir.tcl`` also writes
-the feed points for sign-off's ``power.sources``, which
-``make signoff/mirid_rsc.sources.toml`` copies into the configuration.
+The worst points are the lanes' pins at the strip's two ends, beyond the
+outermost bump of each rail, and nearly all of their drop runs in M8 and M9
+along the strip (IR report, Where the drop is). That is why release 1.1 made
+M8 and M9 as dense as their spacing rules allow and put dense M7 over the
+lanes. On sign-off's basis the flat top reads 4.3% and 4.6%, which the bump
+array and those spacing rules keep over 2%.
+
+The floorplan estimate (``flow/mirid_rsc/ir.tcl``) stays in the flow as a
+warning. It spreads the logic power by area after a quick placement, draws
+each lane's current at its pin pieces on sign-off's power, and read 2.72%
+and 2.68% on the new grid. It also writes the feed points for sign-off's
+``power.sources``, five on each M9 strap wholly under a bump's 16 um pad,
+which ``make signoff/mirid_rsc.sources.toml`` copies into the configuration.
 
 Placement
 ---------

@@ -7,8 +7,14 @@ its four lanes, and each lane carries it on to its cells and its nine
 register files. The limit is 3% static drop on each rail at 1.25 times the
 peak power, from the bump to the cell. The floorplan document (IR budget)
 splits it between the levels, 2.0% for the top and 0.4% for a lane at peak,
-so 2.5% and 0.5% at 1.25 times. Every figure here is from run 10, on its final
-layouts, at the typical corner.
+so 2.5% and 0.5% at 1.25 times. Every figure here is from run 12, on its final
+layouts, at the typical corner, unless it names release 1.0 (run 10).
+
+Sign-off's ``ir`` check joins each hardened lane into one node, so it never
+sees the current that a lane's cells draw along its length cross the top's
+straps. The project's own check, ``make flat-ir``, places each lane's grid,
+cells and register-file pins into the top's grid and stands in for that part
+of the top's drop. Its verdict is on the specification's power.
 
 Peak workload
 -------------
@@ -97,86 +103,157 @@ the top's IR drop.
 ==================================================  =========  ==========  ===========  ======  =====
 basis                                               top logic  top clock   staging      lanes   total
 ==================================================  =========  ==========  ===========  ======  =====
-Liberty, top's workload                             21.07      4.86        22.90        217.8   266.6
-specification's memory figures                      21.07      4.86        48.00        117.4   191.4
-Liberty and figures, lanes at the top's workload    21.07      4.86        70.90        325.8   422.6
-sign-off, lanes at their own run                    21.07      4.86        70.90        335.1   432.0
+Liberty, top's workload                             21.14      4.87        22.90        217.8   266.7
+specification's memory figures                      21.14      4.87        48.00        117.4   191.4
+Liberty and figures, lanes at the top's workload    21.14      4.87        70.90        325.8   422.7
+sign-off, lanes at their own run                    21.14      4.87        70.90        335.1   432.1
 ==================================================  =========  ==========  ===========  ======  =====
 
 The top's logic, clock and staging figures are sign-off's, from the top's own
-run of the same workload on its final netlist. The drop below is at the
-432.0 mW that sign-off analyzed, which is 2.2% above the peak measured with
-the lanes at the top's workload.
+run of the same workload on its final netlist. The second row is the
+specification's basis, which the drop below takes as its record, and the
+last row sign-off's, which its ``ir`` check analyzed.
+
+Power basis
+-----------
+
+The specification gives each memory's power for IR analysis as a figure,
+3 mW for a 128x64 register file and 6 mW for a 256x128 SRAM, which the limits
+hold as ``[power] macro_mw``. The memory models here are stand-ins whose
+Liberty power is mostly clock-pin energy, so we take the specification's
+basis as the figure of record:
+each memory at its figure in place of its Liberty power, and the logic and
+clock of both levels at the top's peak workload, with each lane as ``make
+lane-power`` measures it. That is 191.4 mW for the block, 29.4 mW a lane.
+
+Sign-off adds the limits' ``[power] macro_mw`` to Liberty instead, and counts
+each lane with its own bench, whose load is six times heavier than the top's.
+Its 432 mW is kept beside the record as an upper bound: it counts every
+memory at its Liberty power and the figure together, and every lane at a
+workload the lane never sees at the top.
+
+Models
+------
+
+Three analyses of the top's grid are given. All take the kit's sheet and via
+resistances and feed each rail at the same points on M9, five on each strap
+under a bump's 16 um pad (1,035 a rail).
+
+- Sign-off's ``ir`` check joins each lane into one node, tied through 1 mOhm
+  to each of its pin shapes, so a lane conducts like an ideal wire and draws
+  its current where the top's grid is strongest. The lane's own check solves
+  the lane fed at its pins.
+- ``make flat-ir`` (``tests/power/flat_ir.py``) reads both final DEFs and
+  places each lane's supply wires, cells and register-file pins into the
+  top's grid. Every cell draws its current on its rail, every memory over its
+  pins, and each rail is solved as one network. The top's part is the worst
+  drop at the lanes' pins and the top's cells, and each lane's own drop is
+  solved with the lane fed where the top's vias land on its pins. The same
+  check also solves the network with each lane joined into one node, as
+  sign-off does, which it calls the joined model.
+- The floorplan estimate (``flow/mirid_rsc/ir.tcl``) draws each lane's
+  current at its pin pieces after a quick placement, on sign-off's power. It
+  stays in the flow as a warning.
 
 Static drop
 -----------
 
-Sign-off solves each rail of each level as a resistive network of the
-level's grid, with the kit's sheet and via resistances, the top fed at its
-138 bump points a rail and the lane at its M6 pins, and each instance drawing
-its power as a current source. The network is linear and its only sources
-are those currents, so every drop scales with the power, and 1.25 times the
-power gives 1.25 times the drop at every node. We checked this once: the
-lane's VDD analysis rerun with every instance at 1.25 times its power read
-3.282 mV against 2.625 mV, a ratio of 1.250.
+Drop at peak in percent of 0.70 V. The flat model's top part runs from the
+bumps to the lanes' pins and the top's cells, and its "bump to cell" figure
+is the worst drop at any cell with the lanes in place. The sum adds each
+lane's own worst drop to the top's part, as the shared budget does.
 
-=====  ====  ===========  =============  ==================  ==================
-level  rail  at peak, mV  at peak, %     at 1.25 x peak, %   budget at 1.25 x
-=====  ====  ===========  =============  ==================  ==================
-top    VDD   10.57        1.51           1.89                2.5%
-top    VSS   8.96         1.28           1.60                2.5%
-lane   VDD   2.63         0.375          0.47                0.5%
-lane   VSS   2.02         0.288          0.36                0.5%
-sum    VDD                1.89           2.36                3.0%
-sum    VSS                1.57           1.96                3.0%
-=====  ====  ===========  =============  ==================  ==================
+=====================================  =============  ======  ======  ==============
+figure                                 basis          VDD     VSS     limit at peak
+=====================================  =============  ======  ======  ==============
+top, flat: bumps to lane pins and top  specification  1.55    1.66    2.0
+lane's own, flat                       specification  0.15    0.17    0.4
+sum                                    specification  1.70    1.83    2.4
+bump to cell, flat                     specification  1.66    1.72    2.4
+top, joined model                      specification  1.00    1.01
+top, flat                              sign-off       4.30    4.63
+lane's own, flat                       sign-off       0.43    0.39
+bump to cell, flat                     sign-off       4.61    4.80
+top, joined model                      sign-off       1.21    1.23
+top, sign-off ``ir``                   sign-off       1.06    1.06
+lane, sign-off ``ir``                  sign-off       0.375   0.288   0.4
+=====================================  =============  ======  ======  ==============
 
-The worst points, from ``build/signoff/LEVEL/ir/NET.voltage.csv``, in each
-level's own coordinates (um):
+At 1.25 times peak every drop is 1.25 times as large, since the network is
+linear and its only sources are the currents (a lane rerun at 1.25 times its
+power read a ratio of 1.250). On the specification's basis the sum is then
+2.12% on VDD and 2.29% on VSS, and bump to cell 2.07% and 2.16%, against 3%.
+``make flat-ir`` passes on both rails. On sign-off's basis the flat sum at
+1.25 times is 5.9% and 6.3%, over the limit, and sign-off's own check passes.
 
-=====  ====  ==============  ====================================================================
-level  rail  point           where
-=====  ====  ==============  ====================================================================
-top    VDD   lane 0's node   0.68943 V. Sign-off joins the lane into one node. The worst top cell
-                             is ``clkbuf_leaf_38_core_clk`` at (157.3, 49.1), 0.69002 V, in the
-                             channel between lanes 0 and 1, beside a clock gate of ``u_ctrl_core``
-top    VSS   (505.4, 91.0)   8.96 mV, ``u_staging`` cells of the read register of slice 3, at the
-                             north end of the channel of staging pair 3, between its two SRAMs
-lane   VDD   (93.3, 32.9)    ``clkbuf_leaf_28_core_clk``, in the channel between context files 0
-                             and 1 (positions 7 and 8), at the north end of the row of files
-lane   VSS   (10.5, 32.7)    ``clkbuf_leaf_15_core_clk``, in the channel between context file 3
-                             and key file 0 (positions 1 and 2), at the north end of the files
-=====  ====  ==============  ====================================================================
+The flat top part is 3.6 times the joined model's on sign-off's basis and
+1.5 times on the specification's. A lane's M6 pins carry current lengthwise at about 7
+ohm a square, against 0.9 for the top's M8 now, so a lane cannot conduct like
+the ideal node that sign-off takes, and the flat model is the better one.
 
-In the lane, both rails are worst at clock leaf buffers in a channel between
-two files, at the north end of the row of files. At the top, lane 0 is the
-worst node on VDD, with lane 2 next (0.68970 V), and the channel of staging
-pair 3, next to the east link block, is worst on VSS.
+Where the drop is
+-----------------
 
-Sign-off and the floorplan estimate
------------------------------------
+The worst lane cell on each rail is a register file at a corner of the strip:
+``u_lane2/g_context[3]`` at the east end (772.2, 54.4) on VDD and
+``u_lane1/g_context[3]`` at the west end (1.4, 1.8) on VSS. The east end lies
+54 um past the outermost VDD bump (727.6, 23.9) and the west end 53 um before
+the first VSS bump (53.5, 73.9), and the lanes draw most of the current
+there. The flat check splits that cell's drop along its current's path, by
+the nearest node of each level, on the specification's basis (percent at
+peak):
 
-The two analyses of the top disagree by about three times, and both are
-given here. Sign-off joins each lane into one node, tied to each of its pin
-shapes through 1 mOhm, so a lane conducts like an ideal wire and draws all
-of its current where the top's grid is strongest. It reads 1.51% and 1.28%
-at peak. The floorplan estimate (``flow/mirid_rsc/ir.tcl``, the ``ir``
-stage of run 10's build) draws each lane's current evenly
-along its M6 pins, so the current of the lanes' far ends crosses the top's
-M8 and M9 from the outermost bump columns. It reads 4.13% on VDD and 3.94%
-on VSS at 434 mW, worst at the east end of lane 2 (780.4, 91.5).
+============================================  ==========  ==========  ==========  ==========
+part                                          VDD run 10  VDD run 12  VSS run 10  VSS run 12
+============================================  ==========  ==========  ==========  ==========
+bump, M9 and vias to M8 under the pad         0.23        0.04        0.18        0.04
+M8 and M9 along the strip                     2.26        1.48        2.40        1.56
+M7 and vias down to the lane's pin            0.06        0.01        0.03        0.01
+lane's M6 pin along its length                0.02        0.00        0.05        0.00
+lane's grid to the cell                       0.13        0.13        0.10        0.12
+bump to cell                                  2.70        1.66        2.75        1.72
+============================================  ==========  ==========  ==========  ==========
 
-A lane's M6 pins carry current lengthwise at about 7 ohm a square, against
-about 1.3 for the top's M8, so the estimate is the better model (floorplan
-document, IR budget, and run 9). With the lane's own drop added it gives
-about 4.5% on VDD and 4.2% on VSS from bump to lane cell at peak, and 5.6%
-and 5.3% at 1.25 times, over the 3% limit. Sign-off's sum, 2.36% and 1.96%
-at 1.25 times, is within it. The estimate reads the floorplan, which run 10
-did not change, and gave the same figures as in runs 8 and 9. Each lane
-draws 2.8% less at the top's workload than sign-off counts, and since every
-current adds a drop of its own sign at every node, neither figure would fall
-by more than that. Closing the difference needs a change of plan (less lane
-power, or feeding over the lanes' far ends on M7), and it stays open.
+Nearly all of it is in M8 and M9, spreading out from the bumps and running
+lengthwise to the strip's ends, so release 1.1 changed the grid there
+(floorplan document, Power grid):
+
+- M8 and M9 straps of 0.48 um at a pair pitch of 1.12 um. Straps under
+  0.5 um need only the narrow spacing, so each rail covers 43% of both layers
+  against 31% with the 1.6 um straps, whose width asks 1 um between them.
+- M7 at 1.36 um over the lanes, tied to every piece of their pins and up to
+  M8. It carries the lanes' current north and south from the bump rows and
+  took the lanes' part down to 0.01%.
+- Each pad feeds every strap wholly under it at five heights over its middle
+  13 um, where release 1.0 took three points on three straps.
+
+Global route ends with no overflow, M7 at 14.6% of its tracks (the lanes'
+M7 straps took 45% of the layer's tracks, which the top's signals hardly
+used), and timing moved by a few picoseconds (run 12). The picture shows both
+rails' drop over M1 to M6 on the specification's basis, VDD above and VSS
+below, from blue (none) to red (2.0%):
+
+.. image:: ../runs/img/mirid_rsc_ir.png
+
+On sign-off's basis the top reads 4.3% and 4.6%. What limits it is the
+bump array, which puts one bump of a rail every 100 um along each row and
+the outermost one 53 um from an end, with each lane pair drawing 120 mA at
+sign-off's power, and M8 and M9 at the density the spacing rules allow. No
+change of the grid alone brings that basis within 2%.
+
+Worst points
+------------
+
+=====  ====  =============  =====================================================================
+level  rail  basis          worst point (um)
+=====  ====  =============  =====================================================================
+top    VDD   specification  lane 2's pin at (777.8, 80.7), 1.55%; top cell ``clkbuf_4_1_0_core_clk``
+                            at (462.1, 55.6), 1.00%
+top    VSS   specification  lane 1's pin at (4.1, 3.8), 1.66%; top cell ``clkbuf_0_fab_clk`` at
+                            (6.1, 50.2), in the channel between lanes 0 and 1, 1.35%
+lane   VDD   specification  ``u_lane0/g_context[3]`` at (1.4, 54.4), 0.15%
+lane   VSS   specification  ``u_lane2/clkbuf_leaf_14_core_clk`` at (769.6, 86.5), 0.17%
+=====  ====  =============  =====================================================================
 
 Not analyzed
 ------------
@@ -191,18 +268,21 @@ Not analyzed
   their power does not follow the corner, and their current is drawn at
   their pins as one static figure. The specification's per-macro figures
   stand in for the real macros' power, which is not known.
+- The pad and its stack above M9. Both models feed M9 at points under the
+  pad, so the bump's own resistance is not counted. In the flat model a
+  cell's current reaches its rail between the two nearest strap crossings,
+  and a memory's is spread evenly over the grid's vias on its pins.
 
 Reproducing
 -----------
 
-The lanes' power and the staging figures come from
-``tests/power/lane_power.py`` (simulation 196 s, VCD scan 18 s, four sta
-sessions 96 s on four threads, 5 min 16 s in all)::
-
-  tests/power/lane_power.py --out OUT --signoff-lane build/signoff/rsc_lane/report.json \
-    build/mirid_rsc/final.v build/rsc_lane/final.v tb/rsc_fault_pkg.sv \
-    models/fakeregfile_128x64.sv models/fakeram_256x128.sv
-
-The power and drop of each level are sign-off's (``make signoff``), from
+The lanes' power and the staging figures come from ``make lane-power``
+(``tests/power/lane_power.py``, about 5 minutes), which also writes each
+lane's instance power for the flat check. ``make flat-ir`` then takes about
+two minutes and writes ``build/checks/ir/summary.txt``, ``flat_ir.json`` and
+the picture ``drop.png``, which is copied to ``runs/img/mirid_rsc_ir.png``.
+It needs Python with NumPy and SciPy. Both follow a whole sign-off run of
+both levels, since they read sign-off's instance power.
+The power and sign-off's drop of each level are from
 ``build/signoff/LEVEL/report.json``, ``power/instances.tsv`` and
 ``ir/NET.voltage.csv``.

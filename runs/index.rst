@@ -209,3 +209,36 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,597 (routed cells, sign-off)
      - `Release 1.0 <010_release.rst>`_
+   * - 11
+     - 980a136
+     - both
+     - release: both sign-off runs PASS, lane power and flat IR failed on a script
+     - +90.5, +52.1
+     - 0
+     - +11.1, +7.2 (FF)
+     - 0
+     - 0
+     - 2,450; 11,593 (routed cells, sign-off)
+     - `Release 1.1 <011_release.rst>`_
+   * - 12
+     - ca49b7f
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +90.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 2,450 (routed cells, sign-off)
+     - `Release 1.1 <011_release.rst>`_
+   * - 12
+     - ca49b7f
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +52.1
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 11,593 (routed cells, sign-off)
+     - `Release 1.1 <011_release.rst>`_
