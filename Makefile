@@ -308,6 +308,16 @@ handoff-readback: $(HANDOFF)/MANIFEST
 	$(foreach level,$(LEVELS),$(HANDOFF_PYTHON) tests/handoff/gds_signed_off.py $(HANDOFF)/$(level)/$(level).gds \
 	  --gds $(BUILD)/$(level)/final.gds --report $(BUILD)/signoff/$(level)/report.json &&) true
 
+# Each level's timing views read back against the netlist and parasitics they
+# were written from, in every corner and mode
+.PHONY: views-readback
+views-readback: $(foreach level,$(LEVELS),$(level)-views-readback)
+rsc_lane-views-readback: $(call stage_output,rsc_lane,views)
+	tests/handoff/views_readback.py rsc_lane $(BUILD)/rsc_lane/views --out $(CHECKS)/views_readback/rsc_lane --jobs 2
+mirid_rsc-views-readback: $(call stage_output,mirid_rsc,views)
+	tests/handoff/views_readback.py mirid_rsc $(BUILD)/mirid_rsc/views --lane-views $(BUILD)/rsc_lane/views \
+	  --out $(CHECKS)/views_readback/mirid_rsc --jobs 2
+
 # The top's IR feed points, at the bumps, for sign-off's [power] table
 signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 	cp $(BUILD)/mirid_rsc/ir/sources.toml $@
