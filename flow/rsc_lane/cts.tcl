@@ -16,31 +16,60 @@ set_wire_rc -clock -layer M5
 # Sign-off wants a buffer or an inverter between each switching port and its
 # logic, and placement leaves most ports straight on logic. Those get a buffer
 # ahead of the tree and its repairs.
+# Each input's first cell stands at its pin, and the net from the pin to it is
+# left untouched by the repairs. In run 12 setup repair had moved the
+# cfg_timeout inputs' first cells to their logic, 80 um away, behind 15 to
+# 19 fF of port wire, which a timing view can give only as a lumped pin
+# capacitance: the view then read 13 ps better in hold than the netlist.
 set clock_ports [get_full_name [get_property [all_clocks] sources]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+proc pin_location {name} {
+  global block dbu core_box
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 2 * $dbu)}]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 set port_buffers 0
+set pinned_inputs 0
 foreach port [get_ports *] {
-  if {[get_full_name $port] in $clock_ports} {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
     continue
   }
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net]
   set bare 0
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+  foreach pin $loads {
     set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
     if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
       set bare 1
     }
   }
-  if {!$bare} {
-    continue
-  }
   if {[get_property $port direction] eq "input"} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
-      -buffer_name port_buf -net_name port_net
-  } else {
+    if {![llength $loads]} {
+      continue
+    }
+    if {$bare || [llength $loads] != 1} {
+      set first [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location [pin_location $name] \
+        -buffer_name port_buf -net_name port_net]
+      incr port_buffers
+    } else {
+      set first [get_cells -of_objects $loads]
+      place_inst -name [get_full_name $first] -location [pin_location $name]
+    }
+    set_dont_touch $first
+    set_dont_touch [get_nets -of_objects $port]
+    incr pinned_inputs
+  } elseif {$bare} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $port] \
       -buffer_name port_buf -net_name port_net
+    incr port_buffers
   }
-  incr port_buffers
 }
+puts "inputs with their first cell at the pin: $pinned_inputs"
 puts "port buffers: $port_buffers"
 
 # Register tree
