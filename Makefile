@@ -134,8 +134,9 @@ mirid_rsc.cts.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.route.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.final.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 mirid_rsc.views.inputs := $(mirid_rsc.final_views) $(BUILD)/rsc_lane/views/rsc_lane_typical.lib \
-  $(BUILD)/mirid_rsc/final.gds $(BUILD)/mirid_rsc/final.v
-rsc_lane.views.inputs := $(BUILD)/rsc_lane/final.gds $(BUILD)/rsc_lane/final.v
+  $(BUILD)/mirid_rsc/final.gds $(BUILD)/mirid_rsc/final.v $(wildcard constraints/mirid_rsc/views*.sdc) \
+  constraints/mirid_rsc/chains.sdc
+rsc_lane.views.inputs := $(BUILD)/rsc_lane/final.gds $(BUILD)/rsc_lane/final.v constraints/rsc_lane/views.sdc
 mirid_rsc.views.env := LANE_VIEWS=$(BUILD)/rsc_lane/views
 # The views copy the final stream and netlist, which the final stage writes
 # beside its database
@@ -250,7 +251,11 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
-handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+# The lane's timing view serves every mode, while the top has one for each
+# test mode beside the functional one
+mirid_rsc.view_modes := shift mbist
+handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
+  $(foreach mode,$($(1).view_modes),$(1)_$(mode)_$(corner).lib))
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_scan.json $(1)_ir.csv)
 mode_sdcs = constraints/$(1)/$(2).sdc $(shell sed -n 's:^ *source *\(constraints/[^ ]*\).*:\1:p' constraints/$(1)/$(2).sdc 2>/dev/null)
@@ -308,15 +313,15 @@ handoff-readback: $(HANDOFF)/MANIFEST
 	$(foreach level,$(LEVELS),$(HANDOFF_PYTHON) tests/handoff/gds_signed_off.py $(HANDOFF)/$(level)/$(level).gds \
 	  --gds $(BUILD)/$(level)/final.gds --report $(BUILD)/signoff/$(level)/report.json &&) true
 
-# Each level's timing views read back against the netlist and parasitics they
-# were written from, in every corner and mode
-.PHONY: views-readback
+# Each level's hand-off timing views read back against the netlist and
+# parasitics handed off with them, in every corner and mode
+.PHONY: views-readback $(foreach level,$(LEVELS),$(level)-views-readback)
 views-readback: $(foreach level,$(LEVELS),$(level)-views-readback)
-rsc_lane-views-readback: $(call stage_output,rsc_lane,views)
-	tests/handoff/views_readback.py rsc_lane $(BUILD)/rsc_lane/views --out $(CHECKS)/views_readback/rsc_lane --jobs 2
-mirid_rsc-views-readback: $(call stage_output,mirid_rsc,views)
-	tests/handoff/views_readback.py mirid_rsc $(BUILD)/mirid_rsc/views --lane-views $(BUILD)/rsc_lane/views \
-	  --out $(CHECKS)/views_readback/mirid_rsc --jobs 2
+rsc_lane-views-readback: $(HANDOFF)/MANIFEST
+	tests/handoff/views_readback.py rsc_lane $(HANDOFF)/rsc_lane --out $(CHECKS)/views_readback/rsc_lane --jobs $(THREADS)
+mirid_rsc-views-readback: $(HANDOFF)/MANIFEST
+	tests/handoff/views_readback.py mirid_rsc $(HANDOFF)/mirid_rsc --lane-views $(HANDOFF)/rsc_lane \
+	  --out $(CHECKS)/views_readback/mirid_rsc --jobs $(THREADS)
 
 # The top's IR feed points, at the bumps, for sign-off's [power] table
 signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
@@ -329,7 +334,7 @@ signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 # The summary goes to BUILD/signoff/summary.txt and the target fails if any
 # step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff rsc_lane-floorplan-check mirid_rsc-floorplan-check \
+SIGNOFF_STEPS := views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff views-readback rsc_lane-floorplan-check mirid_rsc-floorplan-check \
   rtl-checks final-checks hold-buffers flat-timing lane-power flat-ir
 
 signoff:
