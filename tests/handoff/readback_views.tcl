@@ -54,7 +54,10 @@ if {$side eq "netlist"} {
     error "${level}_$corner.spef leaves nets partly unannotated: $annotation"
   }
 } else {
-  read_liberty [need $views/${level}_$corner.lib]
+  if {![info exists ::env(READBACK_VIEW_LIB)]} {
+    error "READBACK_VIEW_LIB is not set"
+  }
+  read_liberty [need $::env(READBACK_VIEW_LIB)]
   read_verilog [need $::env(READBACK_WRAPPER)]
   link_design readback_$level
   set block [get_cells u_block]
@@ -120,6 +123,17 @@ puts $channel "level,side,corner,mode,clock,port,way,check,slack_ps"
 write_slacks $channel ideal $clock_ports
 set_propagated_clock [all_clocks]
 write_slacks $channel propagated $clock_ports
+
+# With READBACK_TRACE naming ports, their worst paths go to the log, with the
+# clock expanded, to follow an arc through the view and the same paths
+# through the netlist.
+if {[info exists ::env(READBACK_TRACE)]} {
+  foreach name $::env(READBACK_TRACE) {
+    set port [get_ports $name]
+    set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    report_checks $way $port -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 2
+  }
+}
 
 # Budgets as the level's sign-off counts them: the netlist reads the mode's
 # constraints again with the tree built, so they count from the register

@@ -37,6 +37,9 @@ UNJUDGED = {
                   ("scan_out*", "out", "setup", ("func", "mbist"))],
     "rsc_lane": [],
 }
+# Modes with a timing view of their own, LEVEL_MODE_CORNER.lib; the other modes
+# read LEVEL_CORNER.lib
+VIEW_MODES = {"mirid_rsc": ["shift", "mbist"], "rsc_lane": []}
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift", "mbist"]
 SESSION_SCRIPT = Path(__file__).with_name("readback_views.tcl")
@@ -74,11 +77,14 @@ def write_wrapper(level, netlist, path):
 def run_session(args, wrapper, side, corner, mode):
     out = args.out / f"{args.level}_{side}_{corner}_{mode}.csv"
     log = out.with_suffix(".log")
+    view = f"{args.level}_{mode}_{corner}.lib" if mode in VIEW_MODES[args.level] else f"{args.level}_{corner}.lib"
     env = dict(os.environ, READBACK_LEVEL=args.level, READBACK_SIDE=side, READBACK_CORNER=corner,
-               READBACK_MODE=mode, READBACK_VIEWS=str(args.views), READBACK_WRAPPER=str(wrapper),
+               READBACK_MODE=mode, READBACK_VIEWS=str(args.views), READBACK_VIEW_LIB=str(args.views / view), READBACK_WRAPPER=str(wrapper),
                READBACK_OUT=str(out))
     if args.lane_views:
         env["LANE_VIEWS"] = str(args.lane_views)
+    if args.trace:
+        env["READBACK_TRACE"] = " ".join(args.trace)
     with log.open("w") as channel:
         try:
             done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SESSION_SCRIPT)],
@@ -128,6 +134,8 @@ parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
 parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
 parser.add_argument("--judge", nargs="+", default=["propagated"], choices=["ideal", "propagated", "reference"],
                     help="readings that the verdict judges; all three are shown")
+parser.add_argument("--trace", nargs="+", metavar="PORT",
+                    help="write these ports' worst paths, clock expanded, to each session's log")
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
 parser.add_argument("--reuse", action="store_true", help="compare the tables already under --out")
