@@ -75,9 +75,32 @@ if {$side eq "netlist"} {
   }
 }
 
+# This timer passes no clock edge through a clock gate whose test enable is
+# held at 1, as scan_en holds every gate's in scan shift, so the registers
+# behind the gates launch nothing in the netlist, while the view, written by
+# the layout tool's timer, times them. In the netlist each gate's test enable
+# is moved, before the constraints are read, to a net of its own that nothing
+# drives. The gate then passes the clock in every mode, as it does in the
+# block in shift mode; in the other modes its functional enable is free
+# anyway, and no port path ends at a gate's test enable.
+set freed_enables 0
+if {$side eq "netlist"} {
+  foreach pin [get_pins -quiet */SE] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    disconnect_pin $net $pin
+    connect_pin [make_net readback_free_enable_$freed_enables] $pin
+    incr freed_enables
+  }
+}
+puts "clock gate test enables freed: $freed_enables"
+
 # The mode's constraints. Without a propagated clock the budgets count from the
 # clock at the port on both sides.
 read_sdc [need constraints/$level/$mode.sdc]
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
