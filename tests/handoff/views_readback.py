@@ -206,6 +206,30 @@ for (group, way, check, corner, mode, clock), (view, netlist) in sorted(
     gap = view - netlist if view is not None and netlist is not None else None
     print(f"{group:<7}{way:<5}{check:<7}{corner:<9}{mode:<7}{clock:<12}{shown(view):>9}{shown(netlist):>9}{shown(gap):>8}")
 
+# Split of the gap between the view read with an ideal clock at its pin and
+# the budgets as sign-off counts them, port by port in the functional mode:
+# the view's own part (view against netlist, both with an ideal clock) and
+# the reference's part (the netlist with an ideal clock against sign-off's
+# count). Each column gives the range over the group's ports.
+split = {}
+for (corner, mode, clock, port, way, check), view in tables["view"].items():
+    if mode != "func" or clock != "ideal":
+        continue
+    netlist = tables["netlist"][(corner, mode, clock, port, way, check)]
+    counted = tables["netlist"].get((corner, mode, "reference", port, way, check))
+    if None in (view, netlist, counted):
+        continue
+    parts = split.setdefault((group_of(args.level, port), way, check, corner), [[], [], []])
+    for index, value in enumerate((view - counted, view - netlist, netlist - counted)):
+        parts[index].append(value)
+print("Split in ps, functional mode, ranges over each group's ports: "
+      "ideal view against sign-off's count = view part + reference part")
+print(f"{'group':<7}{'way':<5}{'check':<7}{'corner':<9}{'gap':>16}{'view':>16}{'reference':>16}")
+for (group, way, check, corner), parts in sorted(
+        split.items(), key=lambda item: (item[0][0], item[0][1], item[0][2], CORNERS.index(item[0][3]))):
+    print(f"{group:<7}{way:<5}{check:<7}{corner:<9}"
+          + "".join(f"{min(values):>8.1f}{max(values):>8.1f}" for values in parts))
+
 if not gaps:
     fail("no port is timed on both sides")
 better = [gap for gap in gaps if gap[0] > BETTER_PS]
