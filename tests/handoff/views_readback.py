@@ -230,6 +230,15 @@ for (group, way, check, corner), parts in sorted(
     print(f"{group:<7}{way:<5}{check:<7}{corner:<9}"
           + "".join(f"{min(values):>8.1f}{max(values):>8.1f}" for values in parts))
 
+# Range of the judged gaps over the corners and both checks, by group, way and mode
+ranges = {}
+for gap, port, way, check, corner, mode, clock in gaps:
+    ranges.setdefault((group_of(args.level, port), way, mode), []).append(gap)
+print("Range of the judged gaps in ps over the corners and both checks, view minus netlist")
+print(f"{'group':<7}{'way':<5}{'mode':<7}{'slacks':>7}{'from':>9}{'to':>9}")
+for (group, way, mode), values in sorted(ranges.items(), key=lambda item: (item[0][0], item[0][1], MODES.index(item[0][2]))):
+    print(f"{group:<7}{way:<5}{mode:<7}{len(values):>7}{min(values):>9.1f}{max(values):>9.1f}")
+
 if not gaps:
     fail("no port is timed on both sides")
 better = [gap for gap in gaps if gap[0] > BETTER_PS]
