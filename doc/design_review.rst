@@ -267,8 +267,9 @@ off both levels. Each has a run record with its figures before and after.
 Findings on release 1.0
 -----------------------
 
-These came from reading the IR report and the integration notes of release
-1.0 (run 10) against the specification.
+These came from reading the IR report, the integration notes, the views'
+read-back and the CI time of release 1.0 (run 10) against the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +314,38 @@ These came from reading the IR report and the integration notes of release
        against 31%), M7 at 1.36 um over the lanes, each pad fed over every
        strap under it. No overflow, slack unchanged within a few ps.
      - run 12 (before and after table)
+   * - G4
+     - Release 1.0's read-back found the top's views 13 to 50 ps better
+       than sign-off at the inputs, setup and hold alike, and the lane's
+       views were not read back at all.
+     - serious
+     - Each view is read back against the netlist and SPEF it was written
+       from, in the same wrapper, ports and mode constraints, one corner
+       and mode a session. With the clock propagated from the pin, release
+       1.0's views read within -14.9 and +0.6 ps of their netlists in the
+       functional and BIST modes, apart from the lane's ``cfg_timeout`` and the top's
+       shift mode (G5). The 13 to 50 ps was the reference: sign-off counts
+       every budget from one register near the mean arrival, while an ideal
+       clock at a view's pin takes the smallest or the largest clock-tree
+       delay of the level off each check. The split, port by port, is in
+       the run record.
+     - run 13 (split of release 1.0's gap)
+   * - G5
+     - Propagated, three places were outside 5 ps better and 20 ps worse:
+       the lane's ``cfg_timeout`` inputs up to 13 ps better in hold, and in
+       scan shift the top's view had no arcs from ``scan_in`` and read the
+       AHB and ``tdi`` ports up to 236 ps worse.
+     - serious
+     - ``cfg_timeout``: repair had left 15 to 19 fF of port wire ahead of
+       each input's first cell, which a view can give only as lumped pin
+       capacitance; each lane input's first cell now stands at its pin,
+       with the repairs kept off the pin's net. Shift: the top gets a view
+       for each test mode. The AHB gap was the read-back's own netlist
+       side, whose timer passes no edge through a clock gate whose test
+       enable is held at 1; it now frees those enables. ``make
+       views-readback`` is a step of ``make signoff`` with those bounds,
+       and fails on release 1.0's and 1.1's views.
+     - ``make views-readback``, runs 13 and 14
    * - G6
      - Neither builder fault (the OPEN frame's wait dropped in whole, or for
        the close of its own group number) is caught by the directed step of
@@ -323,8 +356,8 @@ These came from reading the IR report and the integration notes of release
        the ordering rules at the end of the descriptor stall. Both
        ``[[fault]]`` entries name it. The random resets moved into
        ``reset_domains``, since a bench lists twelve runs at most.
-     - top ``own_close``, sign-off ``faults`` in run 12 (both caught at
-       cycle 161)
+     - top ``own_close``, sign-off ``faults`` in runs 12 and 14 (both
+       caught at cycle 161)
    * - G7
      - CI took 51 minutes against its 20-minute aim. The lane bench alone
        took 20, because one C++ function held every run of the bench.

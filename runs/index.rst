@@ -242,3 +242,36 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,593 (routed cells, sign-off)
      - `Release 1.1 <011_release.rst>`_
+   * - 13
+     - ad4e7a4, b3e4c65
+     - both
+     - read-back of the timing views of releases 1.0 and 1.1 and of a development build; no layout run
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views read back <012_release.rst>`_
+   * - 14
+     - 971fd97
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +91.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 2,465 (routed cells, sign-off)
+     - `Release 1.2 <012_release.rst>`_
+   * - 14
+     - 971fd97
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +55.1
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 11,564 (routed cells, sign-off)
+     - `Release 1.2 <012_release.rst>`_
