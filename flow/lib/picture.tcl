@@ -22,8 +22,8 @@ read_def $build_dir/place.def
 # Cells and macros only, since the supply mesh would hide them. Cells are
 # drawn only at a quarter micron a pixel or finer, so the picture is made at
 # that scale and then shrunk.
-file mkdir runs/img
-set picture runs/img/${level}_place.png
+file mkdir $build_dir/img
+set picture $build_dir/img/${level}_place.png
 set full $build_dir/place_picture_full.png
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $full

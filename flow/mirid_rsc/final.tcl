@@ -60,7 +60,7 @@ puts [exec klayout -zz -rd design_name=mirid_rsc -rd in_def=$build_dir/final.def
 # The router draws nothing, so a plain OpenROAD session reads the DEF. Cells
 # are drawn only at a quarter micron a pixel or finer, so the picture is made
 # at that scale, then shrunk to 64 colours to stay under 300 KB.
-set picture runs/img/mirid_rsc_route.png
+set picture $build_dir/img/mirid_rsc_route.png
 set full $build_dir/final_picture.png
 set script {}
 foreach lef $lefs {

@@ -46,7 +46,7 @@ puts [exec klayout -zz -rd design_name=rsc_lane -rd in_def=$build_dir/final.def 
 # The router draws nothing, so a plain OpenROAD session reads the DEF. Cells
 # are drawn only at a quarter micron a pixel or finer, so the picture is made
 # at that scale, then shrunk to 64 colours, which keeps it near 150 KB.
-set picture runs/img/rsc_lane_route.png
+set picture $build_dir/img/rsc_lane_route.png
 set full $build_dir/final_picture.png
 set script {}
 foreach lef $lefs {
