@@ -323,6 +323,18 @@ mirid_rsc-views-readback: $(HANDOFF)/MANIFEST
 	tests/handoff/views_readback.py mirid_rsc $(HANDOFF)/mirid_rsc --lane-views $(HANDOFF)/rsc_lane \
 	  --out $(CHECKS)/views_readback/mirid_rsc --jobs $(THREADS)
 
+# Layout pictures of the documents, copied into runs/img for a commit. The
+# flow and sign-off write only under BUILD, so that a hand-off names a clean
+# commit. The IR picture comes from make flat-ir.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/place.odb)
+	@test -f $(CHECKS)/ir/drop.png || { echo "no $(CHECKS)/ir/drop.png: run make flat-ir first"; exit 1; }
+	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(level)/logs/picture.log 2>&1 &&) true
+	@mkdir -p runs/img
+	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/img/$(level)_place.png $(BUILD)/$(level)/img/$(level)_route.png) runs/img/
+	cp $(CHECKS)/ir/drop.png runs/img/mirid_rsc_ir.png
+
 # The top's IR feed points, at the bumps, for sign-off's [power] table
 signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 	cp $(BUILD)/mirid_rsc/ir/sources.toml $@
@@ -334,7 +346,7 @@ signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 # The summary goes to BUILD/signoff/summary.txt and the target fails if any
 # step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff views-readback rsc_lane-floorplan-check mirid_rsc-floorplan-check \
+SIGNOFF_STEPS := lint rsc_lane-eq-synth views ir-sources rsc_lane-signoff mirid_rsc-signoff handoff views-readback rsc_lane-floorplan-check mirid_rsc-floorplan-check \
   rtl-checks final-checks hold-buffers flat-timing lane-power flat-ir
 
 signoff:
@@ -432,17 +444,31 @@ lint: $(BUILD)/lint/kit_cells.vlt
 	$(foreach level,$(LEVELS),verilator $(LINT_FLAGS) --top-module $(level) $< rtl/lint.vlt -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
 	$(foreach level,$(LEVELS),$(SIM_ELAB_CMD) --top $(level) -f $($(level).files) $($(level).models) -v $(CELL_MODELS) &&) true
 
-# Continuous integration: each step runs, and the count closes the log
-CI_STEPS := lint rsc_lane-bench mirid_rsc-bench rtl-checks rsc_lane-place-check rsc_lane-eq-synth rsc_lane-eq-place \
-  rsc_lane-early mirid_rsc-early rsc_lane-floorplan-check final-checks
+# Continuous integration: the benches with mutants and coverage, the lane's
+# flow through placement with its checks and equivalence, and the early
+# sign-off of both levels. Steps that don't depend on each other run side by
+# side, each with THREADS threads, and every step runs to its end.
+CI_JOBS ?= 4
+CI_STEPS := rsc_lane-bench mirid_rsc-bench rsc_lane-place-check rsc_lane-eq-place rsc_lane-floorplan-check \
+  rsc_lane-early mirid_rsc-synth mirid_rsc-early
+CI_OUT := $(BUILD)/ci
+
+ci-rsc_lane-eq-place ci-rsc_lane-floorplan-check ci-rsc_lane-early: ci-rsc_lane-place-check
+ci-mirid_rsc-early: ci-rsc_lane-place-check ci-mirid_rsc-synth
+
+ci-%: FORCE
+	@mkdir -p $(CI_OUT); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_OUT)/$*.log 2>&1; then result=PASS; \
+	else result=FAIL; tail -40 $(CI_OUT)/$*.log; fi; \
+	echo "CI $$result $* ($$(( $$(date +%s) - start )) s)" | tee $(CI_OUT)/$*.result
 
 ci:
-	@passed=0; failed=0; begin=$$(date +%s); \
+	@rm -rf $(CI_OUT); begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
-	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "CI $$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	  if grep -q '^CI PASS' $(CI_OUT)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI FAIL $$step"; fi; \
 	done; \
 	took=$$(( $$(date +%s) - begin )); echo "CI took $$((took / 60)) min $$((took % 60)) s"; \
 	echo "$$passed passed, $$failed failed"; \
