@@ -456,7 +456,7 @@ CI_OUT := $(BUILD)/ci
 ci-rsc_lane-eq-place ci-rsc_lane-floorplan-check ci-rsc_lane-early: ci-rsc_lane-place-check
 ci-mirid_rsc-early: ci-rsc_lane-place-check ci-mirid_rsc-synth
 
-ci-%: FORCE
+$(addprefix ci-,$(CI_STEPS)): ci-%: FORCE
 	@mkdir -p $(CI_OUT); start=$$(date +%s); \
 	if $(MAKE) --no-print-directory $* > $(CI_OUT)/$*.log 2>&1; then result=PASS; \
 	else result=FAIL; tail -40 $(CI_OUT)/$*.log; fi; \
