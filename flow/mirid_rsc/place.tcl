@@ -17,6 +17,13 @@ report_design_area
 global_placement -timing_driven -density $place_density
 write_db $build_dir/global_place.odb
 
+# Spare groups, denser over the register block, the TAP and the BIST control
+set spare_groups {
+  u_ctrl_fab 6 u_ctrl_core 4 u_tap 4 u_bist_ctrl 2 u_walker 13 u_builder 14
+  u_distributor 4 u_link_east 3 u_link_west 3 u_staging 1
+}
+source flow/lib/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

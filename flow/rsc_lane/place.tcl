@@ -15,6 +15,10 @@ report_design_area
 global_placement -timing_driven -density $place_density
 write_db $build_dir/global_place.odb
 
+# Spare groups, denser over the merger and the aging scanner
+set spare_groups {u_merger 5 u_aging 3 u_meta_queue 1 u_verdict_out 1 u_bist 1}
+source flow/lib/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
