@@ -390,6 +390,72 @@ The top's worst paths after the stitch are in the walker's header capture
 configuration bus to the east link block, which missed by 29 ps in the first
 placement, has a register stage on the way since run 2.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later release can change
+logic in metal alone. ``flow/lib/spares.tcl`` places them right after global
+placement, from a list of units and group counts in each level's
+``place.tcl``. Every group holds the same 13 RVT cells, 1.254 um2 in all:
+
+=================  ===================  =====
+cell               kind                 count
+=================  ===================  =====
+``NAND2x1``        NAND2                2
+``NOR2x1``         NOR2                 2
+``INVx1``          inverter             2
+``AOI21x1``        AND-OR-invert        1
+``OAI21x1``        OR-AND-invert        1
+``AO22x1``         mux, with one INVx1  1
+``BUFx2``          buffer               1
+``DFFHQNx1``       flop                 1
+``TIELOx1``        tie low              1
+``TIEHIx1``        tie high             1
+=================  ===================  =====
+
+The kit has no 2-to-1 mux, so an ``AO22x1`` with one of the group's
+inverters on the select stands in for it. The kit bars the xp sizes from the
+flow, and the spares keep to the same cells as the rest of the layout. Cells
+are named ``spare_UNIT_N_KIND`` (for example ``spare_ctrl_fab_2_nor2_1``), and
+their tie net ``spare_UNIT_N_low``.
+
+Every input of a group, the flop's D and clock pins included, is tied to the
+group's ``TIELOx1``, and every output is left open. The ``TIEHIx1`` is left
+open as well, to supply a constant 1 in a change such as a new ID value. The
+spares and their tie nets are set dont_touch, so that no repair resizes,
+buffers or removes them. The flop is the exception, because the tree builder
+stops on a dont_touch flop (ODB-0370). Its clock pin is tied low, so no clock
+reaches it and the tree builder never takes it as a sink. It is a plain
+``DFFHQNx1`` created after the scan swap, so the stitch, which takes only
+the flops that the swap marked, leaves it off the chains.
+
+The groups of each unit are spread over its cells. The script sorts the
+unit's cells by x, cuts them into as many slices of equal count as the unit
+has groups, and puts each group in the free bin nearest to the slice's
+median cell. Bins are twelve rows square (3.24 um), and a bin takes one group
+only if it touches no macro or placement blockage and keeps twice a group's
+area free after it. Detailed placement then legalizes the spares with the
+other cells. Their places are listed in ``build/LEVEL/reports/spares.rpt``.
+
+The groups are densest where the next release is most likely to change the
+logic: the register block and counters (``u_ctrl_fab``, ``u_ctrl_core``),
+the TAP and the BIST control at the top, and the merger and the aging scanner
+in the lane. Spares add about 1% to each level's cells.
+
+=========  ======================================================  ======  =====  =====
+level      units and groups                                        groups  cells  um2
+=========  ======================================================  ======  =====  =====
+rsc_lane   ``u_merger`` 5, ``u_aging`` 3, ``u_meta_queue`` 1,      11      143    13.8
+           ``u_verdict_out`` 1, ``u_bist`` 1
+mirid_rsc  ``u_ctrl_fab`` 6, ``u_ctrl_core`` 4, ``u_tap`` 4,       54      702    67.7
+           ``u_bist_ctrl`` 2, ``u_walker`` 13, ``u_builder`` 14,
+           ``u_distributor`` 4, ``u_link_east`` 3,
+           ``u_link_west`` 3, ``u_staging`` 1
+=========  ======================================================  ======  =====  =====
+
+At the top, the register block and the TAP stand in the channel between
+lanes 0 and 1 and at the west link block, so their spares do too.
+
 Running it
 ----------
 

@@ -353,6 +353,106 @@ write data and 240 behind the distributor's half register. In the lane, 743
 inverters follow registers of the merger and the verdict output, and about
 330 XOR gates compare the key store's read data with the record.
 
+The layout adds groups of spare cells after global placement, for changes
+in metal alone (floorplan document, Spare cells), so the tables above leave
+them out. Each group holds 13 cells of 1.254 um2, one of them a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - groups
+     - cells
+     - area (um2)
+   * - lane
+     - ``u_merger``
+     - 5
+     - 65
+     - 6.3
+   * - lane
+     - ``u_aging``
+     - 3
+     - 39
+     - 3.8
+   * - lane
+     - ``u_meta_queue``
+     - 1
+     - 13
+     - 1.3
+   * - lane
+     - ``u_verdict_out``
+     - 1
+     - 13
+     - 1.3
+   * - lane
+     - ``u_bist``
+     - 1
+     - 13
+     - 1.3
+   * - lane
+     - total
+     - 11
+     - 143
+     - 13.8
+   * - top
+     - ``u_ctrl_fab``
+     - 6
+     - 78
+     - 7.5
+   * - top
+     - ``u_ctrl_core``
+     - 4
+     - 52
+     - 5.0
+   * - top
+     - ``u_tap``
+     - 4
+     - 52
+     - 5.0
+   * - top
+     - ``u_bist_ctrl``
+     - 2
+     - 26
+     - 2.5
+   * - top
+     - ``u_walker``
+     - 13
+     - 169
+     - 16.3
+   * - top
+     - ``u_builder``
+     - 14
+     - 182
+     - 17.6
+   * - top
+     - ``u_distributor``
+     - 4
+     - 52
+     - 5.0
+   * - top
+     - ``u_link_east``
+     - 3
+     - 39
+     - 3.8
+   * - top
+     - ``u_link_west``
+     - 3
+     - 39
+     - 3.8
+   * - top
+     - ``u_staging``
+     - 1
+     - 13
+     - 1.3
+   * - top
+     - total
+     - 54
+     - 702
+     - 67.7
+
+With four lanes that is 98 groups, 1,274 cells and 122.9 um2.
+
 With four lanes the engine has 89,403 cells and 34,196 flops at synthesis.
 The metadata queue depth changes only the lane:
 

@@ -62,7 +62,7 @@ specification's memory power ([IR report](doc/ir_report.rst)).
 | SLVT share | at most 35% of cells | lane 3.0%, top 5.2% (final netlists) | `make signoff`, run 14 |
 | lane utilization at start of placement | 54% | 54.0% | `make signoff`, run 14 |
 | outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 14 |
-| cells | about 116,000 placed instances | 129,264 placed (top 70,820 and four lanes of 14,611, without taps, fill and decap); synthesis: lane 11,288, top 44,251 of its own | sign-off run 14, `make unit-sizes` |
+| cells | about 116,000 placed instances | 129,264 placed (top 70,820 and four lanes of 14,611, without taps, fill and decap); synthesis: lane 11,288, top 44,251 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 14, `make unit-sizes`, `flow/lib/spares.tcl` |
 | scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 14 |
 | hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files and a MANIFEST of the commit; the top has a Liberty view for each mode and corner | `make handoff`, run 14 |
 | timing views against their netlists | (own target) at every port, corner and mode at most 5 ps better and 20 ps worse, with the clock propagated | top within -14.9 and +0.8 ps at 25,200 port slacks, lane within -0.6 and +0.3 ps at 12,690; 171 port slacks bounded without clock latency listed, not judged | `make views-readback` in `make signoff`, run 14 |
