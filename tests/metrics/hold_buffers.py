@@ -12,6 +12,9 @@
 #   input ports      a startpoint is an input port of the level
 #   block outputs    a startpoint is a hardened block's output pin
 #   register to register, everything else
+# A second table groups them by the path they repair: the level's inputs,
+# paths into and out of a hardened block's pins, register files, register to
+# register and the scan links, and the rest (SRAMs, output ports).
 # Placed cells are all instances but taps, fill, decap and macros. With
 # MAX_PERCENT, the check fails where hold buffers exceed that share.
 import os
@@ -23,6 +26,8 @@ from openroad import Design, Tech
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 CLASSES = ("register files", "staging SRAMs", "block inputs", "output ports", "scan inputs", "input ports",
            "block outputs", "register to register")
+PATHS = ("inputs", "to block pins", "from block pins", "register files", "register to register", "scan links",
+         "rest")
 
 
 def fail(message):
@@ -52,6 +57,14 @@ design.readDef(db_file)
 block = design.getBlock()
 if block is None or not block.getInsts():
     fail(f"{db_file} holds no instances")
+
+# Hardened blocks
+# A block LEF given on the command line must place a block in the design, or
+# the paths through its pins would be counted as register paths.
+blocks = sorted(inst.getName() for inst in block.getInsts()
+                if inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("fakeregfile", "fakeram")))
+if len(sys.argv) > 4 and not blocks:
+    fail(f"{db_file} places no block of {' '.join(sys.argv[4:])}")
 
 
 def is_hold(inst):
@@ -155,9 +168,27 @@ def endpoints(net):
     return found
 
 
+def path_of(starts, ends):
+    """Group of the path that a buffer repairs, from its start and end kinds."""
+    if "block inputs" in ends:
+        return "to block pins"
+    if "block outputs" in starts:
+        return "from block pins"
+    if "input ports" in starts:
+        return "inputs"
+    if "register files" in ends:
+        return "register files"
+    if ends == {"scan input"}:
+        return "scan links"
+    if ends <= {"register", "scan input"} and ends:
+        return "register to register"
+    return "rest"
+
+
 ports = Counter()
 hold = [inst for inst in block.getInsts() if is_hold(inst)]
 counts = Counter()
+paths = Counter()
 pairs = Counter()
 cache = {}
 for inst in hold:
@@ -175,6 +206,7 @@ for inst in hold:
     if group is None:
         group = next((c for c in ("input ports", "block outputs") if c in starts), "register to register")
     counts[group] += 1
+    paths[path_of(starts, ends)] += 1
     pairs[(" + ".join(sorted(starts)), " + ".join(sorted(ends)))] += 1
 
 if os.environ.get("HOLD_DETAIL"):
@@ -197,6 +229,10 @@ print(f"{'class':22} {'buffers':>8}")
 for group in CLASSES:
     print(f"{group:22} {counts[group]:8d}")
 print(f"{'all':22} {total:8d}")
+print(f"{level}: hold buffers by repaired path" + (f" ({len(blocks)} blocks)" if blocks else ""))
+print(f"{'path':22} {'buffers':>8}")
+for group in PATHS:
+    print(f"{group:22} {paths[group]:8d}")
 print("startpoints -> endpoints of each buffer:")
 for (starts, ends), count in pairs.most_common():
     print(f"  {count:6d}  {starts or '-'} -> {ends or '-'}")
