@@ -33,7 +33,7 @@ proc pin_location {name} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 set port_buffers 0
-set pinned_inputs 0
+set first_cells {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clock_ports} {
@@ -62,14 +62,14 @@ foreach port [get_ports *] {
     }
     set_dont_touch $first
     set_dont_touch [get_nets -of_objects $port]
-    incr pinned_inputs
+    lappend first_cells $first
   } elseif {$bare} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $port] \
       -buffer_name port_buf -net_name port_net
     incr port_buffers
   }
 }
-puts "inputs with their first cell at the pin: $pinned_inputs"
+puts "inputs with their first cell at the pin: [llength $first_cells]"
 puts "port buffers: $port_buffers"
 
 # Register tree
@@ -132,7 +132,36 @@ report_worst_slack -min
 # Hold is repaired to 10 ps here and again on the global routes, since the
 # routes' clock wires move arrivals by a few ps.
 repair_timing -setup -setup_margin 10
+
+# Registers behind the link inputs
+# Hold repair sizes an input's first cell to the kit's delay cells in place,
+# at the pin, but on the global routes it only adds a cell behind it. These
+# registers' clock pins get 2 ps more hold uncertainty for this repair, so
+# that their first cells are sized here for the 12 ps of the route stage.
+# The test and reset inputs, which reach every flop, are left out.
+set link_cells {}
+foreach cell $first_cells {
+  set port [get_ports -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+  if {[get_full_name $port] ni {scan_en test_mode lane_rst_n}} {
+    lappend link_cells $cell
+  }
+}
+set input_registers {}
+foreach cell [get_fanout -from [get_pins -of_objects $link_cells -filter "direction == output"] -endpoints_only -only_cells] {
+  if {[get_full_name $cell] ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    lappend input_registers $cell
+  }
+}
+set input_clock_pins [get_pins -of_objects $input_registers -filter "name == CLK"]
+puts "registers behind the link inputs: [llength $input_registers]"
+
+# The first cells are freed for hold repair alone. Kept whole, they made it
+# add a delay cell behind 238 of them in run 14. Their pin nets stay untouched.
+set_clock_uncertainty -hold 12 $input_clock_pins
+unset_dont_touch $first_cells
 repair_hold 10
+set_dont_touch $first_cells
+unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
 optimize_mirroring
 check_placement

@@ -57,7 +57,11 @@ report_tns -min
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
+# Hold repair may size the inputs' first cells in place, as in the tree stage
+set first_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs -no_clocks]]]]
+unset_dont_touch $first_cells
 repair_hold 12
+set_dont_touch $first_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
