@@ -139,6 +139,27 @@ foreach pin [get_pins u_lane*/core_clk] {
     utl::error FLW 333 [format "%s clocks its registers at %.1f ps, outside the top's %.1f to %.1f ps." \
       [get_full_name $pin] $arrival $earliest $latest]
   }
+  dict set lane_arrivals [get_full_name $pin] $arrival
+}
+
+# Early lanes
+# The builder can bring a lane's pin in well ahead of the others: with the
+# lane views of the input fix, lanes 2 and 3 were clocked 17 ps before lanes 0
+# and 1 and 22 ps before the top's mean, which cost setup, port skew and hold
+# across the lane edge in flat timing. A lane more than 8 ps early gets one
+# tree buffer ahead of its clock pin, about 20 ps at the slow corner.
+set lane_clock_margin 8
+set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+dict for {name arrival} $lane_arrivals {
+  if {$arrival < $mean - $lane_clock_margin} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $name] \
+      -buffer_name lane_clock_delay -net_name lane_clock_delay
+    puts [format "%s: registers %.1f ps before the mean, delayed" $name [expr {$mean - $arrival}]]
+  }
+}
+estimate_parasitics -placement
+foreach pin [get_pins u_lane*/core_clk] {
+  puts [format "%s: pin at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
 # Tree before repair
