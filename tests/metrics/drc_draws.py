@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Windows and markers of several draws of sign-off's drc check on one level.
+"""Windows and markers of several draws of sign-off's drc check on one layout.
 
     drc_draws.py OUT_DIR [OUT_DIR ...]
 
@@ -70,9 +70,12 @@ def read_draw(folder):
         fail(f"{folder}: no drc_violations figure")
     violations = figures["drc_violations"]["value"]
     failed_rules = sorted(item["name"] for item in check.get("items", []) if item.get("status") != "pass")
-    streams = tuple(sorted(digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")))
+    # The stream carries the time it was written, so two builds of one
+    # layout are told apart by it; the level's DEF names the layout.
+    inputs = report.get("inputs", {})
+    streams = tuple(sorted(digest for path, digest in inputs.items() if path.endswith("final.def")))
     if not streams:
-        fail(f"{folder}: the report names no stream")
+        fail(f"{folder}: the report names no final DEF")
 
     markers_path = os.path.join(folder, "drc", "violations.txt")
     if not os.path.isfile(markers_path):
@@ -107,7 +110,7 @@ def main():
     draws = [(folder, read_draw(folder)) for folder in args.folders]
     streams = {draw["stream"] for _, draw in draws}
     if len(streams) != 1:
-        fail(f"the draws read {len(streams)} different streams")
+        fail(f"the draws read {len(streams)} different layouts")
     totals = {draw["total"] for _, draw in draws}
     if len(totals) != 1:
         fail(f"the draws count different windows on the die: {sorted(totals)}")
@@ -121,7 +124,7 @@ def main():
         stock.update(draw["markers"])
         print(f"{folder:40} {draw['status']:6} {draw['drawn']:8d} {draw['violations']:10d}  "
               f"{', '.join(draw['failed_rules']) or '-'}")
-    print("streams (sha256): " + ", ".join(digest[:16] for digest in streams.pop()))
+    print("layout (final DEF, sha256): " + ", ".join(digest[:16] for digest in streams.pop()))
     print(f"windows covered together: {len(covered)} of {total} ({100.0 * len(covered) / total:.1f}% of the die)")
     print("markers by rule, all draws (windows counted once a draw):")
     for rule, count in sorted(stock.items()):
