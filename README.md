@@ -131,7 +131,8 @@ the OpenROAD flow scripts' ASAP7 platform (`$FLOW_HOME`), Python 3.11 with
 NumPy and SciPy (`python3 -m pip install scipy` for `make flat-ir`), and the
 sign-off command `signoff`, which is the project's sign-off.
 
-    make test          # what CI runs (see above)
+    make test          # what CI runs (see below)
+    make pictures      # after a sign-off run: copies the layout and IR pictures into runs/img
     make mirid_rsc-final   # both levels to GDS, the lane first
     make handoff       # after the sign-off runs: build/handoff with GDS, LEF, Liberty, SPEF, netlist, SDC a mode, scan chains, IR figures, MANIFEST
     make handoff-readback  # once: the top's hand-off views read back at their port budgets
@@ -145,3 +146,27 @@ sign-off command `signoff`, which is the project's sign-off.
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
+
+## Where each check runs
+
+CI (`make test`, run by `.ci/run` on a clean clone) runs what must hold at
+every landing. `make signoff` builds both levels to GDS from a clean
+checkout and runs the sign-off command and every check of the project's
+own on them.
+
+| check | CI | `make signoff` |
+|---|---|---|
+| locked limits, design description, benches with mutants and coverage (`make LEVEL-bench`) | both levels | in the sign-off command's run of each level |
+| lane flow through placement, with its constraint, macro and supply checks (`make rsc_lane-place-check`) | yes | every stage of both levels to GDS |
+| equivalence of the placed lane with the RTL (`make rsc_lane-eq-place`) | yes | the sign-off command's `equiv` and `rtl` on the final netlists |
+| early sign-off (`make LEVEL-early`) | both levels | the whole sign-off command |
+| floorplan and scan targets (`make LEVEL-floorplan-check`) | lane | both levels |
+| lint (`make lint`), lane synthesis equivalence (`make rsc_lane-eq-synth`) | no | yes |
+| four-state reset on the RTL (`make rtl-checks`) | no | yes |
+| final netlists: four-state reset, scan flush, BIST sweep, Vt mix, utilization (`make final-checks`) | no | yes |
+| hold buffers, flat timing, lane power, flat IR, views read-back | no | yes |
+
+CI runs its eight steps four at a time, each with `THREADS` (4) threads:
+the two benches beside the lane's flow and the top's synthesis, then the
+early sign-off of each level. Each step's log is in `build/ci/`.
+
