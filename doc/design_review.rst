@@ -367,3 +367,87 @@ specification.
        step of CI stays.
      - lane bench step 1,374 to 372 s, top 855 to 569 s; CI time in the
        README
+
+Findings on release 1.2
+-----------------------
+
+These came from reading release 1.2's records (run 14) as a team taking the
+block for tapeout would: its DRC markers, its hold repair, its hand-off
+MANIFEST, its base layout and its CI time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Release 1.1's top stream showed M2.S.2 and M2.S.6 at 434.9, 71.7 um
+       (a via's 28 nm M2 pad 18 nm from another), in the margin of a drawn
+       window, so it was not judged. If the layout held such pads, any
+       window not drawn could hold more.
+     - serious
+     - The marker is made by the window cut, not by the layout. Two wires
+       on adjacent tracks end at x = 434.898 um in a VIA12 and a VIA23
+       whose M2 pads reach 5 nm further. The cut edge at 434.900 keeps the
+       pads and drops the wires, leaving two lone pads 18 nm apart. In the
+       full stream each pad merges with its wire, which the rules allow.
+       A query of every M2 shape of both releases at both levels found no
+       lone via pad and no M2 piece under 36 nm along its track, since
+       the router's minimum-area rule patches every pad that would stand
+       alone. The flow is unchanged.
+     - run 15: the cause, and further draws of sign-off's ``drc`` at both
+       levels with their coverage (no marker outside the stock classes)
+   * - H2
+     - Release 1.2 doubled the lane's hold buffers (229 to 473), added 535
+       at the top (2,404 to 2,939) and lowered flat hold at FF from +5.8 to
+       +2.4 ps, with no known cause.
+     - moderate
+     - Lane: each input's first cell at its pin was kept whole from the
+       tree on, so hold repair could no longer size it to a delay cell and
+       put one behind it instead (244 on the inputs). The first cells are
+       now freed for hold repair alone, to the route stage's margin, and
+       stay at their pins: 238 hold buffers, 4 of them on the inputs.
+       Top: its tree follows the lanes' views and the placement, and each
+       new tree moved hold repair between the builder's and the
+       distributor's registers. A lane clocked more than 8 ps early now
+       gets one tree buffer at its pin. The top still takes 2,962 and its
+       setup fell to +17.5 ps through a hold cell on a shared pin, so its
+       part of the finding is open. ``tests/metrics/hold_buffers.py``
+       groups every hold buffer by the path that it repairs.
+     - ``make hold-buffers`` and flat timing, run 15 (groups before and
+       after in the record); open at the top
+
+   * - H3
+     - The release 1.2 MANIFEST named its commit "with local changes",
+       because the final stage wrote the layout pictures into
+       ``runs/img`` of the checkout that it built.
+     - moderate
+     - The flow writes pictures under ``build/LEVEL/img`` only, and
+       ``make pictures`` copies them into ``runs/img`` for a commit.
+     - MANIFEST of run 15
+   * - H4
+     - CI took about 34 minutes against its 20-minute aim, and ran the
+       final-netlist checks, which need a routed build of both levels.
+     - moderate
+     - CI runs the benches with mutants and coverage, the lane's flow
+       through placement with its checks and equivalence, the floorplan
+       and scan check and the early sign-off of both levels, four steps
+       side by side. Lint, synthesis equivalence and the netlist checks
+       run in ``make signoff``. The README says where each check runs.
+     - CI time and commit in the README
+   * - H5
+     - The base layout had no spare cells, so no fix after tapeout could
+       be made in metal alone.
+     - serious
+     - ``flow/lib/spares.tcl`` places groups of 13 cells (two NAND2, two
+       NOR2, two inverters, AOI21, OAI21, AO22, a buffer, a flop and two
+       tie cells) in free room after global placement, by unit: 11 groups
+       in the lane and 54 at the top, about 1% of each level's cells.
+       Inputs and the flop's clock are tied low, outputs are open, and the
+       spares are kept from every repair and every scan chain.
+     - sign-off's ``equiv``, ``rtl``, ``structure``, ``lvs`` and
+       ``gatesim``, scan flush, X check and utilization in run 15
