@@ -7,8 +7,9 @@ its four lanes, and each lane carries it on to its cells and its nine
 register files. The limit is 3% static drop on each rail at 1.25 times the
 peak power, from the bump to the cell. The floorplan document (IR budget)
 splits it between the levels, 2.0% for the top and 0.4% for a lane at peak,
-so 2.5% and 0.5% at 1.25 times. Every figure here is from run 12, on its final
-layouts, at the typical corner, unless it names release 1.0 (run 10).
+so 2.5% and 0.5% at 1.25 times. Every figure here is from run 15, on its final
+layouts, at the typical corner, unless it names release 1.0 (run 10) or
+release 1.1 (run 12).
 
 Sign-off's ``ir`` check joins each hardened lane into one node, so it never
 sees the current that a lane's cells draw along its length cross the top's
@@ -69,18 +70,18 @@ every lane (its own run), in mW:
 =========  ========  =========  =======  =====  =====  ==============  ============
 lane       internal  switching  leakage  total  clock  register files  with limits
 =========  ========  =========  =======  =====  =====  ==============  ============
-u_lane0    49.78     3.49       1.17     54.44  0.81   52.08           81.44
-u_lane1    49.77     3.49       1.17     54.43  0.81   52.08           81.43
-u_lane2    49.78     3.51       1.17     54.46  0.81   52.08           81.46
-u_lane3    49.77     3.49       1.17     54.43  0.81   52.08           81.43
-own run    52.05     3.56       1.17     56.79  1.36   50.31           83.79
+u_lane0    49.77     3.41       1.17     54.35  0.80   52.00           81.35
+u_lane1    49.77     3.40       1.17     54.35  0.80   52.00           81.35
+u_lane2    49.78     3.42       1.17     54.37  0.80   52.00           81.37
+u_lane3    49.77     3.41       1.17     54.35  0.80   52.00           81.35
+own run    52.05     3.55       1.17     56.77  1.36   50.29           83.77
 =========  ========  =========  =======  =====  =====  ==============  ============
 
 The register files draw 96% of a lane under the top's workload. Their Liberty
 power is mostly clock-pin energy, which is paid whether or not a file is
 enabled, so the lane's six times lighter load at the top saves only the
 logic and clock power: 2.4 mW a lane against 6.5 mW in its own run. A lane at
-the top's peak counts 81.4 mW with the limits' power added, 2.8% below the
+the top's peak counts 81.4 mW with the limits' power added, 2.9% below the
 83.8 mW that sign-off takes.
 
 The SRAM models' Liberty power and the specification's figures for the
@@ -103,10 +104,10 @@ the top's IR drop.
 ==================================================  =========  ==========  ===========  ======  =====
 basis                                               top logic  top clock   staging      lanes   total
 ==================================================  =========  ==========  ===========  ======  =====
-Liberty, top's workload                             21.14      4.87        22.90        217.8   266.7
-specification's memory figures                      21.14      4.87        48.00        117.4   191.4
-Liberty and figures, lanes at the top's workload    21.14      4.87        70.90        325.8   422.7
-sign-off, lanes at their own run                    21.14      4.87        70.90        335.1   432.1
+Liberty, top's workload                             21.19      4.39        22.90        217.4   265.9
+specification's memory figures                      21.19      4.39        48.00        117.4   191.0
+Liberty and figures, lanes at the top's workload    21.19      4.39        70.90        325.4   421.9
+sign-off, lanes at their own run                    21.19      4.39        70.90        335.1   431.5
 ==================================================  =========  ==========  ===========  ======  =====
 
 The top's logic, clock and staging figures are sign-off's, from the top's own
@@ -124,7 +125,7 @@ Liberty power is mostly clock-pin energy, so we take the specification's
 basis as the figure of record:
 each memory at its figure in place of its Liberty power, and the logic and
 clock of both levels at the top's peak workload, with each lane as ``make
-lane-power`` measures it. That is 191.4 mW for the block, 29.4 mW a lane.
+lane-power`` measures it. That is 191.0 mW for the block, 29.4 mW a lane.
 
 Sign-off adds the limits' ``[power] macro_mw`` to Liberty instead, and counts
 each lane with its own bench, whose load is six times heavier than the top's.
@@ -167,27 +168,27 @@ lane's own worst drop to the top's part, as the shared budget does.
 figure                                 basis          VDD     VSS     limit at peak
 =====================================  =============  ======  ======  ==============
 top, flat: bumps to lane pins and top  specification  1.55    1.66    2.0
-lane's own, flat                       specification  0.15    0.17    0.4
-sum                                    specification  1.70    1.83    2.4
+lane's own, flat                       specification  0.15    0.15    0.4
+sum                                    specification  1.70    1.81    2.4
 bump to cell, flat                     specification  1.66    1.72    2.4
-top, joined model                      specification  1.00    1.01
+top, joined model                      specification  0.95    0.98
 top, flat                              sign-off       4.30    4.63
 lane's own, flat                       sign-off       0.43    0.39
 bump to cell, flat                     sign-off       4.61    4.80
-top, joined model                      sign-off       1.21    1.23
-top, sign-off ``ir``                   sign-off       1.06    1.06
-lane, sign-off ``ir``                  sign-off       0.375   0.288   0.4
+top, joined model                      sign-off       1.15    1.20
+top, sign-off ``ir``                   sign-off       1.00    1.04
+lane, sign-off ``ir``                  sign-off       0.354   0.282   0.4
 =====================================  =============  ======  ======  ==============
 
 At 1.25 times peak every drop is 1.25 times as large, since the network is
 linear and its only sources are the currents (a lane rerun at 1.25 times its
 power read a ratio of 1.250). On the specification's basis the sum is then
-2.12% on VDD and 2.29% on VSS, and bump to cell 2.07% and 2.16%, against 3%.
+2.12% on VDD and 2.26% on VSS, and bump to cell 2.07% and 2.16%, against 3%.
 ``make flat-ir`` passes on both rails. On sign-off's basis the flat sum at
 1.25 times is 5.9% and 6.3%, over the limit, and sign-off's own check passes.
 
-The flat top part is 3.6 times the joined model's on sign-off's basis and
-1.5 times on the specification's. A lane's M6 pins carry current lengthwise at about 7
+The flat top part is 3.7 times the joined model's on sign-off's basis and
+1.6 times on the specification's. A lane's M6 pins carry current lengthwise at about 7
 ohm a square, against 0.9 for the top's M8 now, so a lane cannot conduct like
 the ideal node that sign-off takes, and the flat model is the better one.
 
@@ -204,7 +205,7 @@ the nearest node of each level, on the specification's basis (percent at
 peak):
 
 ============================================  ==========  ==========  ==========  ==========
-part                                          VDD run 10  VDD run 12  VSS run 10  VSS run 12
+part                                          VDD run 10  VDD run 15  VSS run 10  VSS run 15
 ============================================  ==========  ==========  ==========  ==========
 bump, M9 and vias to M8 under the pad         0.23        0.04        0.18        0.04
 M8 and M9 along the strip                     2.26        1.48        2.40        1.56
@@ -229,7 +230,8 @@ lengthwise to the strip's ends, so release 1.1 changed the grid there
 
 Global route ends with no overflow, M7 at 14.6% of its tracks (the lanes'
 M7 straps took 45% of the layer's tracks, which the top's signals hardly
-used), and timing moved by a few picoseconds (run 12). The picture shows both
+used), and timing moved by a few picoseconds (run 12). Run 15 repeats
+the split within 0.01%. The picture shows both
 rails' drop over M1 to M6 on the specification's basis, VDD above and VSS
 below, from blue (none) to red (2.0%):
 
@@ -247,12 +249,12 @@ Worst points
 =====  ====  =============  =====================================================================
 level  rail  basis          worst point (um)
 =====  ====  =============  =====================================================================
-top    VDD   specification  lane 2's pin at (777.8, 80.7), 1.55%; top cell ``clkbuf_4_1_0_core_clk``
-                            at (462.1, 55.6), 1.00%
-top    VSS   specification  lane 1's pin at (4.1, 3.8), 1.66%; top cell ``clkbuf_0_fab_clk`` at
-                            (6.1, 50.2), in the channel between lanes 0 and 1, 1.35%
+top    VDD   specification  lane 2's pin at (777.8, 80.7), 1.55%; top cell ``clkbuf_0_fab_clk`` at
+                            (1.3, 50.5), in the channel between lanes 0 and 1, 0.97%
+top    VSS   specification  lane 1's pin at (4.1, 3.8), 1.66%; top cell ``port_buf22324`` at
+                            (1.3, 50.2), beside it, 1.38%
 lane   VDD   specification  ``u_lane0/g_context[3]`` at (1.4, 54.4), 0.15%
-lane   VSS   specification  ``u_lane2/clkbuf_leaf_14_core_clk`` at (769.6, 86.5), 0.17%
+lane   VSS   specification  ``u_lane3/clkbuf_leaf_32_core_clk`` at (659.9, 33.4), 0.15%
 =====  ====  =============  =====================================================================
 
 Not analyzed

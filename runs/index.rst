@@ -275,3 +275,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,564 (routed cells, sign-off)
      - `Release 1.2 <012_release.rst>`_
+   * - 15
+     - 7305e6a
+     - rsc_lane
+     - release candidate: make signoff from a clean checkout and an empty build, PASS; eight further DRC draws
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.3 candidate <013_release.rst>`_
+   * - 15
+     - 7305e6a
+     - mirid_rsc
+     - release candidate: make signoff from a clean checkout and an empty build, FAIL on record (setup moved 34.6 ps); two further DRC draws
+     - +17.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 11,611 (routed cells, sign-off)
+     - `Release 1.3 candidate <013_release.rst>`_
