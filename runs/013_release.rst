@@ -86,12 +86,12 @@ Release 1.1's top showed M2.S.2 and M2.S.6 at 434.9, 71.7 um, in the margin
 of a drawn window. The spot is two wires on adjacent M2 tracks over
 ``u_distributor._06651_`` (AO32x2):
 
-======================  ===========  ==========================  ===============
-net                     track y      wire x (um)                 via at 434.889
-======================  ===========  ==========================  ===============
-``net21030``            71.667       434.772 to 434.898          VIA23 up to M3
-``u_distributor._01123_``  71.703    434.736 to 434.898          VIA12 on pin B2
-======================  ===========  ==========================  ===============
+=========================  ============  ==================  ===============
+net                        track y (um)  wire x (um)         via at 434.889
+=========================  ============  ==================  ===============
+``net21030``               71.667        434.772 to 434.898  VIA23 up to M3
+``u_distributor._01123_``  71.703        434.736 to 434.898  VIA12 on pin B2
+=========================  ============  ==================  ===============
 
 Both vias are the technology LEF's own. Their M2 pad is 28 by 18 nm, 5 nm
 past the cut at each end along the track, so each pad reaches 5 nm past its
@@ -231,13 +231,13 @@ registers behind their clock gate at about 211 ps in both releases and
 captured at the output ports' reference register, which moved 3.5 ps later
 with the mean arrival:
 
-================================  ================  =======  =======  =======  =======
-start                             end               launch   data     capture  slack
-================================  ================  =======  =======  =======  =======
-``u_payload.dma_pld_tkeep[5]``    ``dma_pld_tkeep[5]``   211.06   255.22   246.92   +2.42
-``u_payload.dma_pld_tdata[246]``  ``dma_pld_tdata[246]`` 211.39   255.70   246.92   +2.90
-``u_payload.dma_pld_tdata[243]``  ``dma_pld_tdata[243]`` 211.87   256.24   246.92   +3.44
-================================  ================  =======  =======  =======  =======
+================================  ======================  ======  ======  =======  =====
+start                             end                     launch  data    capture  slack
+================================  ======================  ======  ======  =======  =====
+``u_payload.dma_pld_tkeep[5]``    ``dma_pld_tkeep[5]``    211.06  255.22  246.92   +2.42
+``u_payload.dma_pld_tdata[246]``  ``dma_pld_tdata[246]``  211.39  255.70  246.92   +2.90
+``u_payload.dma_pld_tdata[243]``  ``dma_pld_tdata[243]``  211.87  256.24  246.92   +3.44
+================================  ======================  ======  ======  =======  =====
 
 (ps at FF, release 1.2; capture includes -4.12 ps of common path. In release
 1.1 the worst was ``dma_pld_tdata[243]``, launched at 210.43 ps, +5.78 ps.)
