@@ -54,11 +54,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The kit's bar on *xp* cells also bars its four hold-delay cells, HB1xp67 to
 # HB4xp67, so hold repair of run 8 strung two to five BUFx2 where one delay
 # cell gives the same delay. They are freed for hold repair alone: setup
-# repair and the tree never use them.
-proc repair_hold {margin} {
+# repair and the tree never use them. A setup margin, where given, is the
+# setup slack that hold repair must leave on each path that it delays.
+proc repair_hold {margin {setup_margin {}}} {
   set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  if {$setup_margin eq {}} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+  } else {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $setup_margin
+  }
   set_dont_use $delay_cells
 }
 

@@ -32,10 +32,18 @@ report_tns -min
 # Repair on the global routes
 # Slew is repaired with a fifth in hand and hold to 12 ps, as in the lane,
 # because extraction reads hold up to 6 ps worse than these estimates.
+# Hold repair must leave 30 ps of setup on the paths that it delays. Without
+# that bound, run 15 put a delay cell on the D pin of the payload stream's
+# valid register, which an input path from dma_dsc_tready shares. That
+# register is clocked early at SS and late at FF against the ports'
+# reference, so one cell served hold from dma_pld_tready and cost the other
+# path 35 ps: setup fell from +52.1 to +17.5 ps at sign-off. With the bound
+# the same repair reached the same hold margin with the same number of cells,
+# and the global routes read +36.5 ps of setup in place of +7.8 ps.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_hold 12
+repair_hold 12 30
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
