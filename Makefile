@@ -364,7 +364,7 @@ signoff:
 	took=$$(( $$(date +%s) - begin )); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, $$((took / 60)) min" >> $$summary.new; \
 	mv $$summary.new $$summary; echo; cat $$summary; test $$failed -eq 0
 
-.PHONY: ir-sources hold-buffers $(foreach level,$(LEVELS),$(level)-signoff)
+.PHONY: ir-sources hold-buffers hold-arrivals $(foreach level,$(LEVELS),$(level)-signoff)
 $(foreach level,$(LEVELS),$(level)-signoff): %-signoff:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
@@ -380,6 +380,13 @@ hold-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	openroad -no_init -no_splash -exit -python tests/metrics/hold_buffers.py $(BUILD)/rsc_lane/final.def rsc_lane $(HOLD_BUFFER_PERCENT)
 	openroad -no_init -no_splash -exit -python tests/metrics/hold_buffers.py $(BUILD)/mirid_rsc/final.def mirid_rsc $(HOLD_BUFFER_PERCENT) \
 	  $(BUILD)/rsc_lane/views/rsc_lane.lef
+
+# Clock arrivals of the paths that the top's hold buffers repair, at FF
+hold-arrivals: $(call stage_output,mirid_rsc,views)
+	$(mirid_rsc_stage_env) LANE_VIEWS=$(BUILD)/rsc_lane/views HOLD_SPEF=$(BUILD)/mirid_rsc/views/mirid_rsc_fast.spef \
+	  HOLD_CSV=$(BUILD)/mirid_rsc/hold_arrivals.csv $(PNR_CMD) tests/metrics/hold_arrivals.tcl > $(BUILD)/mirid_rsc/logs/hold_arrivals.log 2>&1 || \
+	  { tail -5 $(BUILD)/mirid_rsc/logs/hold_arrivals.log; exit 1; }
+	tests/metrics/hold_arrivals.py $(BUILD)/mirid_rsc/hold_arrivals.csv $(HOLD_ARRIVALS_BASE)
 
 # The project's own checks beside sign-off (tests/README.rst)
 CHECKS := $(BUILD)/checks
