@@ -6,7 +6,7 @@
 CSV is the output of hold_arrivals.tcl. Each row is one hold buffer and the
 worst hold path through it. Paths are grouped by the start's and the end's
 register group (the instance path without bit indexes, cut after three
-levels) and by the end pin (D or the scan input SI); a start at a port is
+levels) and by the end pin (D, the scan input SI, or - at a port); a start at a port is
 grouped by its port, and a path to a port or a block pin has no capture
 arrival. Each group gives its buffers and the median launch and
 capture clock arrival at FF. With BASE_CSV, the same groups of an earlier
@@ -54,7 +54,7 @@ def read(path):
             float(row["slack_ps"])
         except ValueError:
             fail(f"{path}:{number}: unparsed row")
-        pin = "SI" if row["end"].endswith("/SI") else "D"
+        pin = re.sub(r"\[\d+\]", "", row["end"].split("/")[-1]) if "/" in row["end"] else "-"
         groups[(group(row["start"]), group(row["end"]), pin)].append((launch, capture))
     return len(rows), groups
 
@@ -69,10 +69,10 @@ if len(sys.argv) not in (2, 3):
 total, groups = read(sys.argv[1])
 base_total, base = read(sys.argv[2]) if len(sys.argv) == 3 else (None, {})
 keys = sorted(set(groups) | set(base), key=lambda key: -max(len(groups.get(key, [])), len(base.get(key, []))))
-print(f"{'start':48s} {'end':44s} pin  buffers launch capture" + ("  | base buffers launch capture" if base else ""))
+print(f"{'start':48s} {'end':44s} pin   buffers launch capture" + ("  | base buffers launch capture" if base else ""))
 for key in keys:
     paths = groups.get(key, [])
-    line = (f"{key[0]:48s} {key[1]:44s} {key[2]:3s} {len(paths):8d} {median([p[0] for p in paths]):>6s}"
+    line = (f"{key[0]:48s} {key[1]:44s} {key[2]:4s} {len(paths):8d} {median([p[0] for p in paths]):>6s}"
             f" {median([p[1] for p in paths]):>7s}")
     if base:
         old = base.get(key, [])
