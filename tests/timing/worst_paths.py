@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-# Worst paths of a sign-off timing report, as a table: worst_paths.py REPORT [COUNT] [--rst]
+# Worst paths of a timing report, as a table: worst_paths.py REPORT [COUNT] [--rst] [--ps]
+# Sign-off's reports give times in ns; --ps reads a report in ps, such as
+# those of the flat timing check (build/checks/flat/MODE/CORNER/worst_*.rpt).
 import re
 import sys
 from pathlib import Path
@@ -12,8 +14,10 @@ def fail(message):
 
 arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
 rst = "--rst" in sys.argv
-if not arguments:
-    fail("usage: worst_paths.py REPORT [COUNT] [--rst]")
+scale = 1 if "--ps" in sys.argv else 1000
+unknown = [a for a in sys.argv[1:] if a.startswith("--") and a not in ("--rst", "--ps")]
+if not arguments or unknown:
+    fail("usage: worst_paths.py REPORT [COUNT] [--rst] [--ps]")
 report = Path(arguments[0])
 count = int(arguments[1]) if len(arguments) > 1 else 3
 if not report.is_file():
@@ -76,8 +80,8 @@ paths.sort(key=lambda p: p["slack"])
 header = ("slack ps", "startpoint", "endpoint", "units crossed", "cells", "launch ps", "capture ps")
 table = []
 for path in paths[:count]:
-    clocks = [f"{value * 1000:.0f}" if value is not None else "port" for value in (path["launch"], path["capture"])]
-    table.append((f"{path['slack'] * 1000:+.1f}", path["start"], path["end"],
+    clocks = [f"{value * scale:.1f}" if value is not None else "port" for value in (path["launch"], path["capture"])]
+    table.append((f"{path['slack'] * scale:+.1f}", path["start"], path["end"],
                   " > ".join(path["units"]) or "-", str(path["depth"]), *clocks))
 if rst:
     print(".. list-table::\n   :header-rows: 1\n")
