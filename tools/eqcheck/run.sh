@@ -22,15 +22,17 @@ cp -r "$hints" "$out/in/hints"
 # Ports that the reference lacks become inner wires of the candidate
 awk -v ports="${EQUIV_REMOVE_PORTS:-}" '
   BEGIN { n = split(ports, list, " ") }
-  /^module / { header = 1 }
+  /^module / { header = 1; text = "" }
   header {
-    line = $0
+    # The port list is joined first, since a port may stand on a line of its own
+    text = text (text == "" ? "" : "\n") $0
+    if ($0 !~ /\);/) next
+    header = 0
     for (i = 1; i <= n; i++) {
-      gsub("[ ]*" list[i] "[ ]*,", "", line)
-      gsub(",[ ]*" list[i] "[ ]*\\)", ")", line)
+      gsub("[ \n]*" list[i] "[ \n]*,", "", text)
+      gsub(",[ \n]*" list[i] "[ \n]*\\)", ")", text)
     }
-    print line
-    if ($0 ~ /\);/) header = 0
+    print text
     next
   }
   {
@@ -62,6 +64,11 @@ for pair in ${EQUIV_CONSTANTS:-}; do
   constants="${constants:+$constants, }${pair%%=*}: ${pair#*=}"
 done
 
+resets=""
+for pair in ${EQUIV_RESETS:-}; do
+  resets="${resets:+$resets, }${pair%%=*}: ${pair#*=}"
+done
+
 sed -e "s|@TOP@|$top|" \
     -e "s|@LIBS@|$(quote $EQUIV_LIBS)|" \
     -e "s|@CLOCKS@|$(quote $EQUIV_CLOCKS)|" \
@@ -70,6 +77,12 @@ sed -e "s|@TOP@|$top|" \
     -e "s|@BUDGET@|${EQUIV_BUDGET_S:-1800}|" \
     -e "s|@THREADS@|${THREADS:-4}|" \
     "$here/job.yaml.in" > "$out/job.yaml"
+# The resets, where a level names them, start both designs from their reset state
+if [ -n "$resets" ]; then
+  test -n "${EQUIV_RESET_CYCLES:-}" || { echo "resets named without EQUIV_RESET_CYCLES"; exit 4; }
+  echo "reset: {$resets}" >> "$out/job.yaml"
+  echo "reset_cycles: $EQUIV_RESET_CYCLES" >> "$out/job.yaml"
+fi
 
 cd "$out"
 start=$(date +%s)
