@@ -52,6 +52,11 @@ mirid_rsc.files := rtl/files.f
 mirid_rsc.blackboxes := rsc_lane
 mirid_rsc.parameters :=
 mirid_rsc.clocks := core_clk fab_clk tck
+# Resets held for equivalence of the placed netlist, whose registers the flow
+# has moved and copied, so that both designs start from the reset state, for
+# the interface specification's minimum of sixteen cycles
+mirid_rsc.resets := core_rst_n=0 fab_rst_n=0 trst_n=0
+mirid_rsc.reset_cycles := 16
 mirid_rsc.scan_clocks := core_clk fab_clk
 mirid_rsc.scan_chains := $(foreach c,16 17 18 19 20 21 22,{core_clk scan_in[$(c)] scan_out[$(c)]}) {fab_clk scan_in[23] scan_out[23]}
 mirid_rsc.scan_block_chains := $(shell for l in 0 1 2 3; do for c in 0 1 2 3; do \
@@ -204,7 +209,8 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb
 
 %-eq-place: $(BUILD)/%/place.v
 	EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_CLOCKS="$($*.clocks)" THREADS=$(THREADS) \
-	EQUIV_CONSTANTS="$(EQUIV_HOLD)" EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_PORTS)" \
+	EQUIV_CONSTANTS="$(EQUIV_HOLD)" EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_PORTS)" EQUIV_RESETS="$($*.resets)" \
+	EQUIV_RESET_CYCLES="$($*.reset_cycles)" \
 	$(EQUIV_CMD) $(BUILD)/$*/eq_place $* $(BUILD)/$*/synth/reference_scan.v \
 	  $(BUILD)/$*/synth/reports/reference_scan_findings.txt $< $(BUILD)/$*/synth/hints
 
