@@ -6,11 +6,11 @@ mirid_rsc,core_area_um2,74087.9
 mirid_rsc,die_area_um2,76424.9
 mirid_rsc,excepted_endpoints,2118
 mirid_rsc,exceptions,22
-mirid_rsc,hold_slack_ns,0.007226
+mirid_rsc,hold_slack_ns,0.006013
 mirid_rsc,max_delays_ns,18
 mirid_rsc,period_ns,1
 mirid_rsc,power_mw,432.051
-mirid_rsc,setup_slack_ns,0.052083
+mirid_rsc,setup_slack_ns,0.039619
 mirid_rsc,synth_cells,44251
 mirid_rsc,timed_endpoints,117785
 mirid_rsc,wire_length_um,732809
