@@ -399,8 +399,9 @@ MANIFEST, its base layout and its CI time.
        lone via pad and no M2 piece under 36 nm along its track, since
        the router's minimum-area rule patches every pad that would stand
        alone. The flow is unchanged.
-     - run 15: the cause, and further draws of sign-off's ``drc`` at both
-       levels with their coverage (no marker outside the stock classes)
+     - run 15: the cause; runs 15 and 17: further draws of sign-off's
+       ``drc`` at both levels with their coverage (no marker outside the
+       stock classes)
    * - H2
      - Release 1.2 doubled the lane's hold buffers (229 to 473), added 535
        at the top (2,404 to 2,939) and lowered flat hold at FF from +5.8 to
@@ -411,15 +412,21 @@ MANIFEST, its base layout and its CI time.
        put one behind it instead (244 on the inputs). The first cells are
        now freed for hold repair alone, to the route stage's margin, and
        stay at their pins: 238 hold buffers, 4 of them on the inputs.
-       Top: its tree follows the lanes' views and the placement, and each
-       new tree moved hold repair between the builder's and the
-       distributor's registers. A lane clocked more than 8 ps early now
-       gets one tree buffer at its pin. The top still takes 2,962 and its
-       setup fell to +17.5 ps through a hold cell on a shared pin, so its
-       part of the finding is open. ``tests/metrics/hold_buffers.py``
-       groups every hold buffer by the path that it repairs.
-     - ``make hold-buffers`` and flat timing, run 15 (groups before and
-       after in the record); open at the top
+       Top: hold repair on the global routes now leaves 30 ps of setup on
+       each path that it delays, which took back the 35 ps that one delay
+       cell on a shared D pin had cost (setup +39.6 ps). The top still
+       takes 2,962 hold buffers against 2,404. ``make hold-arrivals``
+       shows where: 449 on the skid queue's entries into its head
+       register (7 in release 1.1), since the tree builder put a buffer
+       ahead of the head's clock gate and clocked it 5 to 8 ps after the
+       entries at FF, and 187 on the distributor's ``frame`` to
+       ``half_data`` mux, whose registers are clocked within 4 ps. That
+       part of the finding is open.
+       ``tests/metrics/hold_buffers.py`` groups every hold buffer by the
+       path that it repairs.
+     - ``make hold-buffers``, ``make hold-arrivals`` and flat timing,
+       runs 15 and 17 (groups before and after in the records); open at
+       the top
 
    * - H3
      - The release 1.2 MANIFEST named its commit "with local changes",
@@ -428,7 +435,7 @@ MANIFEST, its base layout and its CI time.
      - moderate
      - The flow writes pictures under ``build/LEVEL/img`` only, and
        ``make pictures`` copies them into ``runs/img`` for a commit.
-     - MANIFEST of run 15
+     - MANIFESTs of runs 15 and 17
    * - H4
      - CI took about 34 minutes against its 20-minute aim, and ran the
        final-netlist checks, which need a routed build of both levels.
@@ -438,7 +445,7 @@ MANIFEST, its base layout and its CI time.
        and scan check and the early sign-off of both levels, four steps
        side by side. Lint, synthesis equivalence and the netlist checks
        run in ``make signoff``. The README says where each check runs.
-     - CI time and commit in the README
+     - CI time and commit in the README: 9 min 14 s alone on the machine
    * - H5
      - The base layout had no spare cells, so no fix after tapeout could
        be made in metal alone.
@@ -450,4 +457,4 @@ MANIFEST, its base layout and its CI time.
        Inputs and the flop's clock are tied low, outputs are open, and the
        spares are kept from every repair and every scan chain.
      - sign-off's ``equiv``, ``rtl``, ``structure``, ``lvs`` and
-       ``gatesim``, scan flush, X check and utilization in run 15
+       ``gatesim``, scan flush, X check and utilization in runs 15 and 17

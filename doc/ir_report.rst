@@ -7,7 +7,7 @@ its four lanes, and each lane carries it on to its cells and its nine
 register files. The limit is 3% static drop on each rail at 1.25 times the
 peak power, from the bump to the cell. The floorplan document (IR budget)
 splits it between the levels, 2.0% for the top and 0.4% for a lane at peak,
-so 2.5% and 0.5% at 1.25 times. Every figure here is from run 15, on its final
+so 2.5% and 0.5% at 1.25 times. Every figure here is from run 17, on its final
 layouts, at the typical corner, unless it names release 1.0 (run 10) or
 release 1.1 (run 12).
 
@@ -205,7 +205,7 @@ the nearest node of each level, on the specification's basis (percent at
 peak):
 
 ============================================  ==========  ==========  ==========  ==========
-part                                          VDD run 10  VDD run 15  VSS run 10  VSS run 15
+part                                          VDD run 10  VDD run 17  VSS run 10  VSS run 17
 ============================================  ==========  ==========  ==========  ==========
 bump, M9 and vias to M8 under the pad         0.23        0.04        0.18        0.04
 M8 and M9 along the strip                     2.26        1.48        2.40        1.56
@@ -230,7 +230,7 @@ lengthwise to the strip's ends, so release 1.1 changed the grid there
 
 Global route ends with no overflow, M7 at 14.6% of its tracks (the lanes'
 M7 straps took 45% of the layer's tracks, which the top's signals hardly
-used), and timing moved by a few picoseconds (run 12). Run 15 repeats
+used), and timing moved by a few picoseconds (run 12). Run 17 repeats
 the split within 0.01%. The picture shows both
 rails' drop over M1 to M6 on the specification's basis, VDD above and VSS
 below, from blue (none) to red (2.0%):

@@ -297,3 +297,47 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,611 (routed cells, sign-off)
      - `Release 1.3 candidate <013_release.rst>`_
+   * - 16
+     - f4c27bb
+     - rsc_lane
+     - release candidate: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.3 <014_release.rst>`_
+   * - 16
+     - f4c27bb
+     - mirid_rsc
+     - release candidate: make signoff from a clean checkout and an empty build, FAIL on record (a pending row over nothing); six further DRC draws on its layout
+     - +39.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 11,611 (routed cells, sign-off)
+     - `Release 1.3 <014_release.rst>`_
+   * - 17
+     - 80cf1c0
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.3 <014_release.rst>`_
+   * - 17
+     - 80cf1c0
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +39.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 11,611 (routed cells, sign-off)
+     - `Release 1.3 <014_release.rst>`_

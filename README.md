@@ -12,34 +12,33 @@ SRAMs, the descriptor builder, AHB-Lite control, a TAP and memory BIST, and a
 lane partition with nine register files, hardened once and placed four
 times.
 
-![Routed top, run 15](runs/img/mirid_rsc_route.png)
+![Routed top, run 17](runs/img/mirid_rsc_route.png)
 
-*Routed top (run 15): lanes 0 and 1 at the west end, 2 and 3 at the east,
+*Routed top (run 17): lanes 0 and 1 at the west end, 2 and 3 at the east,
 the staging pairs as full-height walls around the core.*
 
-## Status: Release 1.2 signed off, release 1.3 open
+## Status: Release 1.3 signed off
 
-The last signed-off release is 1.2, commit 971fd97 (run 14): SIGNOFF PASS
-for the lane and the top with the release bars, from a clean checkout.
+Release 1.3 is commit 80cf1c0 (run 17 in [runs/](runs/index.rst)): `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone and an empty
+build folder gave SIGNOFF PASS for the lane and for the top with the
+release bars, and every own step of the run passed. Its hand-off MANIFEST
+names the commit without local changes. The RTL is frozen at commit bb53576
+(see the specification, Outline and RTL freeze).
 
-The main line now carries release 1.3's changes: spare cell groups at both
-levels for changes in metal alone, the lane's input hold repaired at its
-cause, pictures kept out of the checkout so that a hand-off names a clean
-commit, and a CI of about 12 minutes. The M2 marker that release 1.1 left
-unjudged was traced to sign-off's window cut, not to the layout. Its
-release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean
-clone of commit 7305e6a (run 15 in [runs/](runs/index.rst)), gave SIGNOFF
-PASS for the lane (29 checks) and SIGNOFF FAIL for the top on one check,
-`record`. Every timing check of the top passed, but its setup slack fell
-from the recorded +52.1 ps to +17.5 ps, past sign-off's bar of 20 ps,
-because hold repair put a delay cell on a pin shared with an input path to
-an early-clocked register. The miss stands in
-[signoff/pending](signoff/pending), so release 1.3 is not made. Every own
-step of that run passed but the top's sign-off. The RTL is frozen at commit
-bb53576 (see the specification, Outline and RTL freeze).
+Release 1.3 adds spare cell groups at both levels for changes in metal
+alone, repairs the lane's input hold at its cause, keeps the pictures out of
+the checkout, runs CI in about 9 minutes, and bounds hold repair at the top
+so that it leaves 30 ps of setup on the paths that it delays. Release 1.1's
+M2 marker was traced to sign-off's window cut, not to the layout, and
+further draws of sign-off's DRC found no marker outside the stock classes.
+The top's hold buffers stay above release 1.1's (open, below).
 
-The figures below come from run 15, whose layouts the main line builds,
-unless stated. Commits after 7305e6a change only documents and run records.
+The figures below come from run 17 unless stated. Commits after 80cf1c0
+change documents, run records, the pictures, `runs/signoff.csv`, the
+worst-path table script and the top's placement equivalence target with its
+wrapper in tools/; of these, CI and `make signoff` run only the wrapper, on
+the lane, where it gives the same verdicts.
 
 Static IR drop is judged in two parts. Sign-off's `ir` check joins each
 hardened lane into one node, so it cannot see the drop along a lane. The
@@ -49,53 +48,49 @@ specification's memory power ([IR report](doc/ir_report.rst)).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, sign-off, SS with 5% OCV, hold at FF | 1.0 GHz in func, shift and mbist | lane setup +98.7 ps, hold +10.2 ps; top setup +17.5 ps, hold +6.6 ps (met, but the top's `record` check fails: setup moved from +52.1 ps) | sign-off, run 15 |
-| core clock, flat across the hierarchy | 1.0 GHz | setup +23.1 ps, hold +6.7 ps, every mode; across the lanes' pin edge hold +24.1 ps at FF | flat timing in `make signoff`, run 15 |
-| fabric clock and tck | 500 MHz, 100 MHz | met in every mode (in the top's slack above) | sign-off, run 15 |
-| scan shift | 100 MHz | met: shift setup +2.40 ns at SS in flat timing | flat timing, run 15 |
-| clock tree | skew within sign-off's port limits | top latency 364 ps, skew 27 ps (port skew 11 ps); lane 211 ps, 27 ps; flat 317 to 402 ps over all 33,751 flops at SS, skew 35 ps | sign-off and flat timing, run 15 |
-| hold repair | (own target) under 5% of placed cells | lane 238 of 14,432 (1.6%), top 2,962 of 71,252 (4.2%); release 1.1 had 229 and 2,404 | `make hold-buffers`, run 15 |
-| receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, sign-off run 15 |
-| one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, sign-off run 15 |
-| lane rate | at least 500 records per 1000 cycles | 500 (also with two credits and late credits) | lane bench, sign-off run 15 |
-| verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, sign-off run 15 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, with no exclusion | sign-off run 15 |
-| mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 | sign-off run 15 |
-| planted design faults | each caught by its named check | lane 3 of 3, top 3 of 3 (same-flow bypass, byte cap off by one both ways, OPEN frame before earlier descriptors, caught by the directed run `own_close`) | sign-off `faults`, run 15 |
-| power at peak | (estimate: SRAMs typical only) | specification's basis (each memory at its figure, the top's workload): 191.0 mW, each lane 29.4 mW. Sign-off's basis: top 431.5 mW with each lane at its own run's 83.8 mW | `make flat-ir` and sign-off, run 15 ([IR report](doc/ir_report.rst)) |
-| static IR drop | 3% a rail at 1.25 x peak: top 2.0% and lane 0.4% at peak | specification's basis, flat: top 1.55% (VDD), 1.66% (VSS) at peak; with each lane's own drop 2.12% and 2.26% at 1.25 x. Sign-off's `ir` (lanes joined, sign-off's basis): top 1.00%, 1.04%, lane 0.354%, 0.282% | `make flat-ir` and sign-off, run 15 |
-| SLVT share | at most 35% of cells | lane 2.6%, top 3.5% (final netlists) | `make signoff`, run 15 |
-| lane utilization at start of placement | 54% | 54.1% | `make signoff`, run 15 |
-| outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 15 |
-| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: lane 9 draws covering 84 of 110 windows (76.4%), top 3 draws covering 271 of 790 (34.3%) | sign-off `drc` in run 15 and `--seed` draws on the same layout ([run record](runs/013_release.rst)) |
-| cells | about 116,000 placed instances | 128,980 placed (top 71,252 and four lanes of 14,432, without taps, fill and decap, spare cells included); synthesis: lane 11,288, top 44,251 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 15, `make unit-sizes`, `flow/lib/spares.tcl` |
-| scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 15 |
-| hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files and a MANIFEST of the commit, without local changes; the top has a Liberty view for each mode and corner | `make handoff`, run 15 |
-| timing views against their netlists | (own target) at every port, corner and mode at most 5 ps better and 20 ps worse, with the clock propagated | top within -15.2 and +1.8 ps at 25,200 port slacks, lane within -5.6 and +0.3 ps at 12,690; 171 port slacks bounded without clock latency listed, not judged | `make views-readback` in `make signoff`, run 15 |
+| core clock, sign-off, SS with 5% OCV, hold at FF | 1.0 GHz in func, shift and mbist | lane setup +98.7 ps, hold +10.2 ps; top setup +39.6 ps, hold +6.0 ps | sign-off, run 17 |
+| core clock, flat across the hierarchy | 1.0 GHz | setup +43.1 ps, hold +6.0 ps, every mode; across the lanes' pin edge hold +23.9 ps at FF | flat timing in `make signoff`, run 17 |
+| fabric clock and tck | 500 MHz, 100 MHz | met in every mode (in the top's slack above) | sign-off, run 17 |
+| scan shift | 100 MHz | met: shift setup +2.41 ns at SS in flat timing | flat timing, run 17 |
+| clock tree | skew within sign-off's port limits | top latency 364 ps, skew 28 ps (port skew 12 ps); lane 211 ps, 27 ps; flat 317 to 402 ps over all 33,751 flops at SS, skew 34 ps | sign-off and flat timing, run 17 |
+| hold repair | (own target) under 5% of placed cells | lane 238 of 14,432 (1.6%), top 2,962 of 71,252 (4.2%); release 1.1 had 229 and 2,404 (where the top's extra buffers sit: [run record](runs/014_release.rst)) | `make hold-buffers` and `make hold-arrivals`, run 17 |
+| receive throughput, many flows | at least 833 beats per 1000 cycles | 1000 | top bench `test=workload`, sign-off run 17 |
+| one flow into one lane | at least 833 beats per 1000 cycles | 929 | top bench `test=single_flow`, sign-off run 17 |
+| lane rate | at least 500 records per 1000 cycles | 500 (also with two credits and late credits) | lane bench, sign-off run 17 |
+| verdict latency | at most 8 cycles | 5 cycles | lane bench `test=latency`, sign-off run 17 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, with no exclusion | sign-off run 17 |
+| mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 30 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 | sign-off run 17 |
+| planted design faults | each caught by its named check | lane 3 of 3, top 3 of 3 (same-flow bypass, byte cap off by one both ways, OPEN frame before earlier descriptors, caught by the directed run `own_close`) | sign-off `faults`, run 17 |
+| power at peak | (estimate: SRAMs typical only) | specification's basis (each memory at its figure, the top's workload): 191.0 mW, each lane 29.4 mW. Sign-off's basis: top 431.5 mW with each lane at its own run's 83.8 mW | `make flat-ir` and sign-off, run 17 ([IR report](doc/ir_report.rst)) |
+| static IR drop | 3% a rail at 1.25 x peak: top 2.0% and lane 0.4% at peak | specification's basis, flat: top 1.55% (VDD), 1.66% (VSS) at peak; with each lane's own drop 2.12% and 2.26% at 1.25 x. Sign-off's `ir` (lanes joined, sign-off's basis): top 1.00%, 1.04%, lane 0.354%, 0.282% | `make flat-ir` and sign-off, run 17 |
+| SLVT share | at most 35% of cells | lane 2.6%, top 3.5% (final netlists) | `make signoff`, run 17 |
+| lane utilization at start of placement | 54% | 54.1% | `make signoff`, run 17 |
+| outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 17 |
+| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: lane 13 draws covering 87 of 110 windows (79.1%), top 8 draws covering 364 of 790 (46.1%) | sign-off `drc` in run 17 and `--seed` draws on the same layouts ([run record](runs/014_release.rst)) |
+| cells | about 116,000 placed instances | 128,980 placed (top 71,252 and four lanes of 14,432, without taps, fill and decap, spare cells included); synthesis: lane 11,288, top 44,251 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 17, `make unit-sizes`, `flow/lib/spares.tcl` |
+| scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 17 |
+| hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files and a MANIFEST of the commit, without local changes; the top has a Liberty view for each mode and corner | `make handoff`, run 17 |
+| timing views against their netlists | (own target) at every port, corner and mode at most 5 ps better and 20 ps worse, with the clock propagated | top within -15.0 and +1.7 ps at 25,200 port slacks, lane within -5.6 and +0.3 ps at 12,690; 171 port slacks bounded without clock latency listed, not judged | `make views-readback` in `make signoff`, run 17 |
 
-CI (`make test`) passed all eight steps in 12 min 22 s on a clean clone of
-commit 5b1a8ac with an empty HOME, against 33 min 53 s for release 1.1.
-The two benches ran side by side with the lane's flow and the top's
-synthesis; the top bench (741 s) and the lane bench (674 s) are the longest
-steps. The last steps of run 15 shared the machine, and CI has not been
-measured alone on it.
+CI (`make test`) passed all eight steps in 9 min 14 s on a clean clone of
+commit f12cfcb with an empty HOME, alone on the machine (9 min 22 s with
+the package step of `.ci/run`), against 33 min 53 s for release 1.1. The two
+benches run side by side with the lane's flow and the top's synthesis; the
+top bench (554 s) and the lane bench (388 s) are the longest steps.
 
-Open, each in [runs/013](runs/013_release.rst), [runs/012](runs/012_release.rst), [runs/011](runs/011_release.rst) or [runs/010](runs/010_release.rst):
+Open, each in [runs/014](runs/014_release.rst), [runs/013](runs/013_release.rst), [runs/012](runs/012_release.rst), [runs/011](runs/011_release.rst) or [runs/010](runs/010_release.rst):
 
-- The top's `record` check: setup at SS fell from +52.1 to +17.5 ps in run
-  15 through a hold cell on the D pin of `dma_pld_tvalid`, which the input
-  path from `dma_dsc_tready` shares, so release 1.3 is not signed off
-  (signoff/pending). In run 14 the same path read +59.2 ps.
-- The top's hold buffers stay at 2,962 (release 1.1: 2,404). The lane's came
-  back to 238 once its input cells could be sized again, and flat hold at
-  FF rose to +6.7 ps, but at the top each new clock tree moves hold repair
-  between the builder's and the distributor's registers, and that was not
-  traced path by path.
-- Sign-off's DRC has covered 34.3% of the top's windows (three draws) and
-  76.4% of the lane's (nine). Release 1.1's M2.S.2 and M2.S.6 marker came
-  from the window cut, and a query of every M2 shape of releases 1.1 and
-  1.2 found no such pad in the layouts; that query is not in the
-  repository.
+- The top's hold buffers stay at 2,962 (release 1.1: 2,404), while flat
+  hold at FF is +6.0 ps (release 1.1: +5.8 ps). 442 more sit on the skid
+  queue's entry-to-head path, because the tree builder put a buffer ahead
+  of the head register's clock gate and clocked it 5 to 6 ps after the
+  entries; 184 more pad the distributor's record mux, whose registers are
+  clocked within 4 ps, for a cause not measured. The fix belongs to the next
+  base layout.
+- Sign-off's DRC has covered 46.1% of the top's windows (eight draws) and
+  79.1% of the lane's (thirteen), with no marker outside the stock classes.
+  The M2 markers seen in the margins of drawn windows come from the window
+  cut, not the layout (run records 15 and 17).
 - Top IR drop on sign-off's power. With each memory at its Liberty power
   plus the specification's figure and each lane at its own bench, the flat
   check reads the top's part at 4.30% (VDD) and 4.63% (VSS) at peak, over 2.0%. It is printed and
@@ -111,9 +106,12 @@ Open, each in [runs/013](runs/013_release.rst), [runs/012](runs/012_release.rst)
   inputs up to 50 ps better than sign-off's count and the outputs up to
   36 ps worse (run 13). This is printed by the read-back and not judged;
   the integration notes say to use the views with propagated clocks.
-- The top's `make mirid_rsc-eq-place` does not run (the equivalence
-  wrapper misses `scan_out` as the last port on its own line, and the top
-  needs its resets named). Neither CI nor `make signoff` uses it.
+- The top's `make mirid_rsc-eq-place` runs since the commits after
+  release 1.3 (the wrapper now removes `scan_out` as the last port on its own
+  line, and the top names its resets), but on the development build of
+  release 1.3 it ended inconclusive after its 1,800 s budget, with no
+  relation found between the registers. Neither CI nor `make signoff` uses
+  it; sign-off's `equiv` and `rtl` prove the top's final netlist.
 - Not analyzed: current density and electromigration, dynamic drop, and
   the memories' power beyond their typical-only views.
 
@@ -151,6 +149,7 @@ sign-off command `signoff`, which is the project's sign-off.
     make checks        # the project's own checks on RTL and final netlists
     make signoff       # the sign-off: both levels built, signed off (lane first) and every own check, one summary
     make flat-timing   # flat timing across the hierarchy, after the sign-off runs
+    make hold-arrivals # the top's hold buffers by the registers they join, with clock arrivals at FF
     make lane-power    # each lane's power under the top's workload, after the sign-off runs
     make flat-ir       # the top's IR drop with the lanes' grids and cells in place, after lane-power
     make unit-sizes    # cells, flops and area of each unit
