@@ -129,8 +129,8 @@ window cut at x = 434.900 um kept two via pads whose wires end 2 nm short
 of it, and a query of every M2 shape of releases 1.1 and 1.2 found no lone
 pad in the layouts. The flow is unchanged at that spot. Sign-off's ``drc`` ran on the release's own draw of each level
 and on further seeds (``signoff run signoff/LEVEL.toml --only drc --seed N``,
-each with its own ``--out``): seven further draws of the top and
-twelve of the lane. The lane's seeds 1 to 8 ran on run 15's development build,
+each with its own ``--out``): eight further draws of the top and
+sixteen of the lane. The lane's seeds 1 to 8 ran on run 15's development build,
 whose lane DEF equals this release's; ``tests/metrics/drc_draws.py`` found
 one layout (final DEF sha256 ``dea2a23f61383970`` for the top,
 ``4d34a569beb86133`` for the lane) across every draw of a level. Every
@@ -139,40 +139,40 @@ draw passed with no marker outside the stock classes:
 =====  ==============================  =================  ===================  ==========
 level  draws (seeds)                   windows each       covered together     violations
 =====  ==============================  =================  ===================  ==========
-lane   run 17, 1 to 12                 36 of 110          87 (79.1%)           0
-top    run 17, 1 to 7                  158 of 790         364 (46.1%)          0
+lane   run 17, 1 to 16                 36 of 110          93 (84.5%)           0
+top    run 17, 1 to 8                  158 of 790         376 (47.6%)          0
 =====  ==============================  =================  ===================  ==========
 
 Stock markers, the classes that every routed stock block breaks too, summed
 over the draws (a window drawn twice counts twice):
 
 ==================  ===========  ===========
-rule                lane (13)    top (8)
+rule                lane (17)    top (9)
 ==================  ===========  ===========
-GATE.S.1                    374          495
-LIG.LISD.S.7              7,908        3,840
-LIG.S.4-5                29,213       93,747
-LIG.SDT.S.8                   0           95
-M1.S.2                   29,168       93,142
-M4.S.3                      615        1,713
-M4.S.4                      469        1,157
-M4.S.5                   12,327       30,848
-M5.S.5                    3,947        9,249
-M8.S.6                        0        1,336
-M8.S.8                        0          672
-M9.S.6                        0        6,340
-M9.S.8                        0          358
-V0.S.1                    2,146        2,801
-V1.S.4                       77          598
-V2.M3.AUX.2              56,231      168,630
-V4.M5.AUX.2             127,142      407,375
-V5.M6.AUX.2              86,787      203,072
-V6.M7.AUX.2                   0      174,074
-V7.M8.AUX.2                   0    2,097,813
+GATE.S.1                    495          550
+LIG.LISD.S.7             10,954        4,500
+LIG.S.4-5                37,925      105,998
+LIG.SDT.S.8                   0          103
+M1.S.2                   37,878      105,332
+M4.S.3                      776        1,950
+M4.S.4                      594        1,305
+M4.S.5                   15,941       34,619
+M5.S.5                    5,142       10,387
+M8.S.6                        0        1,503
+M8.S.8                        0          756
+M9.S.6                        0        7,087
+M9.S.8                        0          400
+V0.S.1                    2,950        3,182
+V1.S.4                      107          647
+V2.M3.AUX.2              72,933      190,088
+V4.M5.AUX.2             166,577      457,279
+V5.M6.AUX.2             113,037      228,099
+V6.M7.AUX.2                   0      195,692
+V7.M8.AUX.2                   0    2,353,521
 ==================  ===========  ===========
 
 Sign-off judges only the markers that touch a drawn window. In the margins
-outside them, three top draws (seeds 4, 5 and 7) held one more M2.S.2 and
+outside them, four top draws (seeds 4, 5, 7 and 8) held one more M2.S.2 and
 M2.S.6 pair, at (434.875, 47.376; 434.903, 47.394), on the same cut edge
 x = 434.900 um. The full stream there holds two M2 wires on adjacent tracks,
 18 nm apart, that end at 434.898 um in a VIA23 each, whose 28 nm pads reach
@@ -181,10 +181,10 @@ The cut keeps the pads and drops the wires, as in run 15's record: it is
 the window cut, not the layout. No lane draw held an M2
 marker.
 
-The windows are not drawn evenly: 8 draws of 158 windows cover
-46.1% of the top's windows, where independent even draws would cover
-83%, and 13 draws of 36 cover 79.1% of the lane's, against
-99%. The rest of each die has not been drawn.
+The windows are not drawn evenly: 9 draws of 158 windows cover
+47.6% of the top's windows, where independent even draws would cover
+87%, and 17 draws of 36 cover 84.5% of the lane's, against
+100%. The rest of each die has not been drawn.
 
 Hold repair (H2)
 ----------------
@@ -307,8 +307,8 @@ Not checked, and open
 - The top's hold buffers stay at 2,962 against release 1.1's 2,404: 442 more
   at the skid queue's head, from a tree buffer ahead of its gate, and 184
   more on the distributor's record mux, whose cause was not measured.
-- Sign-off's ``drc`` has covered 46.1% of the top's windows over eight
-  draws and 79.1% of the lane's over thirteen; the rest has not been drawn.
+- Sign-off's ``drc`` has covered 47.6% of the top's windows over nine
+  draws and 84.5% of the lane's over seventeen; the rest has not been drawn.
 - The M2 queries of run 15's diagnosis are not in the repository.
 - The top's ``make mirid_rsc-eq-place`` could not run at this commit. The
   commits after it (d4e0710, 8c8c7a3) mend the wrapper's port removal and

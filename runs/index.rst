@@ -311,7 +311,7 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
    * - 16
      - f4c27bb
      - mirid_rsc
-     - release candidate: make signoff from a clean checkout and an empty build, FAIL on record (a pending row over nothing); six further DRC draws on its layout
+     - release candidate: make signoff from a clean checkout and an empty build, FAIL on record (a pending row over nothing); eight further DRC draws on its layout
      - +39.6
      - 0
      - +6.0 (FF)

@@ -66,7 +66,7 @@ specification's memory power ([IR report](doc/ir_report.rst)).
 | SLVT share | at most 35% of cells | lane 2.6%, top 3.5% (final netlists) | `make signoff`, run 17 |
 | lane utilization at start of placement | 54% | 54.1% | `make signoff`, run 17 |
 | outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 17 |
-| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: lane 13 draws covering 87 of 110 windows (79.1%), top 8 draws covering 364 of 790 (46.1%) | sign-off `drc` in run 17 and `--seed` draws on the same layouts ([run record](runs/014_release.rst)) |
+| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: lane 17 draws covering 93 of 110 windows (84.5%), top 9 draws covering 376 of 790 (47.6%) | sign-off `drc` in run 17 and `--seed` draws on the same layouts ([run record](runs/014_release.rst)) |
 | cells | about 116,000 placed instances | 128,980 placed (top 71,252 and four lanes of 14,432, without taps, fill and decap, spare cells included); synthesis: lane 11,288, top 44,251 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 17, `make unit-sizes`, `flow/lib/spares.tcl` |
 | scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 17 |
 | hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files and a MANIFEST of the commit, without local changes; the top has a Liberty view for each mode and corner | `make handoff`, run 17 |
@@ -87,8 +87,8 @@ Open, each in [runs/014](runs/014_release.rst), [runs/013](runs/013_release.rst)
   entries; 184 more pad the distributor's record mux, whose registers are
   clocked within 4 ps, for a cause not measured. The fix belongs to the next
   base layout.
-- Sign-off's DRC has covered 46.1% of the top's windows (eight draws) and
-  79.1% of the lane's (thirteen), with no marker outside the stock classes.
+- Sign-off's DRC has covered 47.6% of the top's windows (nine draws) and
+  84.5% of the lane's (seventeen), with no marker outside the stock classes.
   The M2 markers seen in the margins of drawn windows come from the window
   cut, not the layout (run records 15 and 17).
 - Top IR drop on sign-off's power. With each memory at its Liberty power
