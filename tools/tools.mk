@@ -31,3 +31,7 @@ EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_CMD = tools/eqcheck/run.sh
 export EQUIV_BUDGET_S ?= 1800
+
+# A small combinational module mapped onto the cells of the given Liberty
+# files alone, for an ECO on spare cells: top, Liberty files, netlist, source
+synth_map = $(SYNTH) --top $(1) $(addprefix --lib ,$(2)) --threads 1 -o $(3) $(4)
