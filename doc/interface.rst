@@ -461,8 +461,9 @@ OKAY. Unlisted addresses read as zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x52534301
-     - design identifier
+     - 0x52534301 in revision 1, 0x52534302 in revision 2
+     - design identifier: [31:8] 0x525343 (``RSC`` in ASCII), [7:0] the
+       revision (see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
@@ -658,7 +659,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x0A3C5001
+     - 32 bits, 0x0A3C5001 in revision 1, 0x1A3C5001 in revision 2; the
+       version field [31:28] is the revision less one (see Revisions)
    * - ``BIST_RUN``
      - 0100
      - 1 bit; Update-DR sets the run request to the value shifted in, and
@@ -688,6 +690,29 @@ through a synchronizer; fail is held data and is valid once done reads 1.
 BIST overwrites the macros and test mode loads the registers behind the
 clock gates every cycle, so a core reset must follow a BIST run before
 traffic resumes.
+
+Revisions
+---------
+
+The revision is read from the ``ID`` register over AHB and from ``IDCODE``
+through the TAP. Revision 2 changes these two values and nothing else at
+any port or register; the lane is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - releases
+     - ``ID`` (0x000)
+     - ``IDCODE``
+   * - 1
+     - 1.0 to 1.3
+     - 0x52534301
+     - 0x0A3C5001
+   * - 2
+     - 1.4, a metal-only change on release 1.3's layout
+     - 0x52534302
+     - 0x1A3C5001
 
 Lane partition
 --------------
