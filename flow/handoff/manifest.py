@@ -31,12 +31,16 @@ def sha256(path):
 parser = argparse.ArgumentParser(description="Writes FOLDER/MANIFEST, and fails on a missing or unexpected file")
 parser.add_argument("folder", type=Path)
 parser.add_argument("files", nargs="+", type=Path, help="every file the hand-off holds")
+parser.add_argument("--exclude", action="append", default=[], help="a subfolder with a hand-off of its own")
+parser.add_argument("--notes", type=Path, help="a file of lines for the header")
 args = parser.parse_args()
 
 manifest = args.folder / "MANIFEST"
 manifest.unlink(missing_ok=True)
 expected = {path.resolve() for path in args.files}
-present = {path.resolve() for path in args.folder.rglob("*") if path.is_file() and path != manifest}
+excluded = [(args.folder / name).resolve() for name in args.exclude]
+present = {path.resolve() for path in args.folder.rglob("*") if path.is_file() and path != manifest
+           and not any(path.resolve().is_relative_to(folder) for folder in excluded)}
 if missing := sorted(expected - present):
     fail(f"missing: {' '.join(str(path) for path in missing[:5])}")
 if stray := sorted(present - expected):
@@ -47,6 +51,7 @@ changes = git("status", "--porcelain").splitlines()
 lines = [
     f"# hand-off of {commit}" + (f", with {len(changes)} local changes:" if changes else ", without local changes"),
     *[f"#   {change}" for change in changes],
+    *[f"# {note}" for note in (args.notes.read_text().splitlines() if args.notes else [])],
     f"# built {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%dT%H:%M:%SZ')}",
     "# sha256, bytes, file",
 ]
