@@ -459,13 +459,13 @@ flat-timing:
 REV2 := $(BUILD)/rev2
 REV2_SRC := $(REV2)/src
 REV2_PATCH ?= eco/rev2.patch
-REV2_TREES := rtl tb tests/bist models
+REV2_TREES := rtl tb tests/bist tests/scan models
 REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) REV2_BUILD=1 mirid_rsc.files=$(REV2_SRC)/rtl/files.f \
   $(foreach file,final.odb final.def final.v final.gds scan_order.txt,-o $(REV2)/mirid_rsc/$(file))
 
-$(REV2_SRC)/patched: $(REV2_PATCH) $(shell find $(REV2_TREES) -type f) design.json
+$(REV2_SRC)/patched: $(REV2_PATCH) $(shell find $(REV2_TREES) -type f) design.json Makefile
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/tests
-	cp -r rtl tb models $(REV2_SRC)/ && cp -r tests/bist $(REV2_SRC)/tests/
+	cp -r rtl tb models $(REV2_SRC)/ && cp -r tests/bist tests/scan $(REV2_SRC)/tests/
 	patch -d $(REV2_SRC) -p1 --quiet --no-backup-if-mismatch < $(REV2_PATCH)
 	sed -i 's:^rtl/:$(REV2_SRC)/rtl/:' $(REV2_SRC)/rtl/files.f
 	sed -e 's:"rtl/:"$(REV2_SRC)/rtl/:' -e 's:"tb/:"$(REV2_SRC)/tb/:' design.json > $(REV2)/design.json
@@ -510,7 +510,7 @@ $(REV2)/mirid_rsc/final.odb: $(REV2)/mirid_rsc/eco.key
 	LANE_VIEWS=$(BUILD)/rsc_lane/views ECO_BASE=$(BUILD)/mirid_rsc ECO_PLAN=$(REV2_ECO)/plan.tcl \
 	$(PNR_CMD) flow/mirid_rsc/eco.tcl > $(REV2)/mirid_rsc/logs/eco.log 2>&1 || { tail -20 $(REV2)/mirid_rsc/logs/eco.log; exit 1; }; \
 	echo "ECO of revision 2: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(spare |Nets rerouted|  )' $(REV2)/mirid_rsc/logs/eco.log | head -40
+	@grep -E '^(spare |Nets with changed pins|  )' $(REV2)/mirid_rsc/logs/eco.log
 	cp $(BUILD)/mirid_rsc/scan_order.txt $(BUILD)/mirid_rsc/scan_chains.txt $(REV2)/mirid_rsc/
 	flow/eco/route_diff.py $(BUILD)/mirid_rsc/final.def $(REV2)/mirid_rsc/final.def | tee $(REV2)/mirid_rsc/reports/eco_diff.txt
 

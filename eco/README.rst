@@ -45,20 +45,24 @@ a buffer, a flip-flop and tie cells each, with inputs tied low.
 Result
 ------
 
-The change needs seven spare cells. Three changed endpoints were found out of
-40,140.
+Three of the 40,140 endpoints changed, and the change takes seven spare
+cells. The two read data bits each take one gate on nets that the base
+already has. The decode net is low on a read of ``ID`` and high on every
+other read that sets bit 0. The TAP's bit needs a new cone.
 
 ========================================  ===========================  ==========================
 Endpoint                                  Change                       Spares
 ========================================  ===========================  ==========================
-``ahb_hrdata[0]``                         old value AND NOT ID select  NAND2, INV (``u_ctrl_fab``)
-``ahb_hrdata[1]``                         old value OR ID select       NOR2, INV (``u_ctrl_fab``)
+``ahb_hrdata[0]``                         old value AND a decode net   NAND2, INV (``u_ctrl_fab``)
+``ahb_hrdata[1]``                         old value OR the ID select   NOR2, INV (``u_ctrl_fab``)
 ``u_tap.dr_shift[28]`` D                  new cone                     INV, AOI21, INV (``u_tap``)
 ========================================  ===========================  ==========================
 
-Twenty of the base's 74,699 nets are routed again, and metal 8, metal 9 and
-the vias between metal 7 and metal 9 do not change. The run record in
-``runs/`` gives the figures of each release run.
+Twenty of the base's 74,699 signal nets are routed again: the eighteen
+whose pins changed, seven of them new, and two neighbours that the router
+moved. Their wires and vias lie on M1 to M7. Metal 8, metal 9 and the vias
+between metal 7 and metal 9 do not change. The run records in ``runs/``
+give the figures of each release run.
 
 Sign-off
 --------

@@ -99,7 +99,7 @@ def main():
                 words = piece.split()
                 layers[words[0]] += 1
                 for word in words[1:]:
-                    if re.fullmatch(r"[A-Za-z]\w*", word) and word not in ("MASK",):
+                    if re.fullmatch(r"[A-Za-z]\w*", word) and word not in ("MASK", "RECT"):
                         layers[word] += 1
     print(f"nets: {len(nets[0])} in the base, {len(new_nets)} added, {len(lost_nets)} removed, "
           f"{len(rewired)} with other pins, {len(rerouted)} with other wires "

@@ -16,13 +16,28 @@ file mkdir $build_dir/reports
 source $::env(ECO_PLAN)
 set block [ord::get_db_block]
 
-# Slack before, on the base layout's parasitics
+# Slack before, on the base layout's parasitics, overall and at each
+# changed endpoint
+proc endpoint_checks {format} {
+  upvar eco_outputs eco_outputs
+  dict for {port entry} $eco_outputs {
+    if {[dict exists $entry port]} {
+      set endpoint [get_ports [dict get $entry port]]
+    } else {
+      set endpoint [get_pins "[dict get $entry instance]/[dict get $entry pin]"]
+    }
+    report_checks -path_delay max -to $endpoint -format $format
+    report_checks -path_delay min -to $endpoint -format $format
+  }
+}
+
 foreach corner $corners {
   read_spef -corner $corner $base_dir/route.spef
 }
 puts "Before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
+endpoint_checks end
 
 # Plan nets in the layout
 # A base net is found on the pin of its synthesized driver, which keeps its
@@ -284,7 +299,7 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Nets rerouted: [llength [dict keys $changed]]"
+puts "Nets with changed pins, routed again: [llength [dict keys $changed]]"
 foreach name [lsort [dict keys $changed]] {
   puts "  $name"
 }
@@ -306,17 +321,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-foreach port [dict keys $moved] {
-  set entry [dict get $eco_outputs $port]
-  if {[dict exists $entry port]} {
-    report_checks -path_delay max -to [get_ports [dict get $entry port]] -format full_clock_expanded
-    report_checks -path_delay min -to [get_ports [dict get $entry port]] -format full_clock_expanded
-  } else {
-    set pin "[dict get $entry instance]/[dict get $entry pin]"
-    report_checks -path_delay max -to [get_pins $pin] -format full_clock_expanded
-    report_checks -path_delay min -to [get_pins $pin] -format full_clock_expanded
-  }
-}
+endpoint_checks end
+endpoint_checks full_clock_expanded
 
 # Final database, DEF, netlist and stream, as the final stage writes them
 set threads 4
