@@ -463,12 +463,12 @@ REV2_TREES := rtl tb tests/bist tests/scan models
 REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) REV2_BUILD=1 mirid_rsc.files=$(REV2_SRC)/rtl/files.f \
   $(foreach file,final.odb final.def final.v final.gds scan_order.txt,-o $(REV2)/mirid_rsc/$(file))
 
-$(REV2_SRC)/patched: $(REV2_PATCH) $(shell find $(REV2_TREES) -type f) design.json Makefile
+$(REV2_SRC)/patched: $(REV2_PATCH) $(shell find $(REV2_TREES) -type f) design.json Makefile flow/eco/design_copy.py
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/tests
 	cp -r rtl tb models $(REV2_SRC)/ && cp -r tests/bist tests/scan $(REV2_SRC)/tests/
 	patch -d $(REV2_SRC) -p1 --quiet --no-backup-if-mismatch < $(REV2_PATCH)
 	sed -i 's:^rtl/:$(REV2_SRC)/rtl/:' $(REV2_SRC)/rtl/files.f
-	sed -e 's:"rtl/:"$(REV2_SRC)/rtl/:' -e 's:"tb/:"$(REV2_SRC)/tb/:' design.json > $(REV2)/design.json
+	flow/eco/design_copy.py design.json $(REV2_SRC) -o $(REV2)/design.json
 	@mkdir -p $(REV2)/signoff && ln -sfn ../rsc_lane $(REV2)/rsc_lane && ln -sfn ../../signoff/mirid_rsc_rev2 $(REV2)/signoff/mirid_rsc \
 	  && ln -sfn ../../signoff/rsc_lane $(REV2)/signoff/rsc_lane
 	touch $@
