@@ -14,6 +14,21 @@ mirid_rsc,setup_slack_ns,0.039619
 mirid_rsc,synth_cells,44251
 mirid_rsc,timed_endpoints,117785
 mirid_rsc,wire_length_um,732809
+mirid_rsc_rev2,bench_rx_beats_per_kcycle,1000
+mirid_rsc_rev2,bench_single_flow_beats_per_kcycle,929
+mirid_rsc_rev2,cell_area_um2,11611
+mirid_rsc_rev2,core_area_um2,74087.9
+mirid_rsc_rev2,die_area_um2,76424.9
+mirid_rsc_rev2,excepted_endpoints,2118
+mirid_rsc_rev2,exceptions,22
+mirid_rsc_rev2,hold_slack_ns,0.006015
+mirid_rsc_rev2,max_delays_ns,18
+mirid_rsc_rev2,period_ns,1
+mirid_rsc_rev2,power_mw,96.4733
+mirid_rsc_rev2,setup_slack_ns,0.039619
+mirid_rsc_rev2,synth_cells,44378
+mirid_rsc_rev2,timed_endpoints,117785
+mirid_rsc_rev2,wire_length_um,732440
 rsc_lane,bench_cycles,12063
 rsc_lane,bench_lane_aging_closes,934
 rsc_lane,bench_lane_aging_late_max_cycles,129
