@@ -24,7 +24,7 @@ mirid_rsc_rev2,exceptions,22
 mirid_rsc_rev2,hold_slack_ns,0.006015
 mirid_rsc_rev2,max_delays_ns,18
 mirid_rsc_rev2,period_ns,1
-mirid_rsc_rev2,power_mw,96.4733
+mirid_rsc_rev2,power_mw,431.538
 mirid_rsc_rev2,setup_slack_ns,0.039619
 mirid_rsc_rev2,synth_cells,44378
 mirid_rsc_rev2,timed_endpoints,117785
