@@ -447,14 +447,19 @@ MANIFEST, its base layout and its CI time.
        run in ``make signoff``. The README says where each check runs.
      - CI time and commit in the README: 9 min 14 s alone on the machine
    * - H5
-     - The base layout had no spare cells, so no fix after tapeout could
-       be made in metal alone.
+     - The base layout had no spare cells and the flow no ECO stage, so no
+       fix after tapeout could be made in metal alone.
      - serious
      - ``flow/lib/spares.tcl`` places groups of 13 cells (two NAND2, two
        NOR2, two inverters, AOI21, OAI21, AO22, a buffer, a flop and two
        tie cells) in free room after global placement, by unit: 11 groups
        in the lane and 54 at the top, about 1% of each level's cells.
        Inputs and the flop's clock are tied low, outputs are open, and the
-       spares are kept from every repair and every scan chain.
+       spares are kept from every repair and every scan chain. The ECO
+       stage (``flow/mirid_rsc/eco.tcl``, ``eco/README.rst``) makes
+       revision 2 on release 1.3's routed top: seven spares, 20 nets
+       rerouted, M8 and M9 unchanged.
      - sign-off's ``equiv``, ``rtl``, ``structure``, ``lvs`` and
-       ``gatesim``, scan flush, X check and utilization in runs 15 and 17
+       ``gatesim``, scan flush, X check and utilization in runs 15 and 17;
+       revision 2's own sign-off with its ``frozen`` table and the ID bench
+       on both revisions in run 18

@@ -341,3 +341,36 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,611 (routed cells, sign-off)
      - `Release 1.3 <014_release.rst>`_
+   * - 18
+     - c01332a
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.4 <015_release.rst>`_
+   * - 18
+     - c01332a
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS (revision 1, release 1.3's layout)
+     - +39.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 11,611 (routed cells, sign-off)
+     - `Release 1.4 <015_release.rst>`_
+   * - 18
+     - 2acafe3
+     - mirid_rsc_rev2
+     - release: metal-only ECO on the base's routed database and its own sign-off, PASS
+     - +39.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 11,611 (routed cells, sign-off)
+     - `Release 1.4 <015_release.rst>`_
