@@ -147,12 +147,12 @@ passes to DMA whole, tagged ``UNPARSED``, without a lane, and
      - data offset D of 5 or more, with T + 4D inside the frame
 
 The headers of a parsed frame therefore end within the first three beats
-(164 bytes at most). The fields of a parsed frame are:
+(192 bytes at most). The fields of a parsed frame are:
 
 - payload offset: T + 4D, and payload length P - 4D (may be zero);
 - timestamp: when D is 8 and bytes T+20 to T+23 are 01 01 08 0A, TSval is
   bytes T+24 to T+27; otherwise TSval is 0;
-- eligible bit: the option layout above holds *and* the TCP checksum is
+- eligible bit: the timestamp layout above (D of 8 with 01 01 08 0A) holds *and* the TCP checksum is
   correct, that is, the ones' complement sum over the pseudo-header
   (source, destination, upper-layer length P, next header 6), the TCP header
   and the payload is 0xFFFF;
@@ -418,8 +418,9 @@ DMA can rely on.
 
 - A group's descriptor is offered only after the last beat of the group's
   last frame has been accepted on ``dma_pld_``.
-- The first beat of an OPEN frame waits until every descriptor offered
-  before it has been accepted whole. A group number is reused only by an
+- The first beat of an OPEN frame is offered only in a cycle after the one
+  in which the last beat of every descriptor offered before it was accepted.
+  A group number is reused only by an
   OPEN frame, so the DMA never sees a new group before the old group of that
   number is finished.
 - An aging close is offered once every frame that its lane judged before it
@@ -448,7 +449,8 @@ Registers
 The registers are on the AHB-Lite slave, word-addressed by
 ``ahb_haddr[11:2]``. Every access is taken as a 32-bit access whatever
 ``ahb_hsize`` says. There are no wait states and ``ahb_hresp`` is always
-OKAY. Unlisted addresses read as zero and ignore writes.
+OKAY. Unlisted addresses read as zero and ignore writes. Bits outside the
+listed fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +518,9 @@ one request and acknowledge handshake, with the data held stable in
 A write while a transfer is running updates the register at once, and a
 second transfer follows the first, so the core always ends with the last
 value written. A record uses the configuration present when it enters its
-lane's merger. The four values are not changed atomically at the lanes, so
+lane's merger, except that the merger reads ``CAP_BYTES`` and ``CAP_SEGS``
+in two successive cycles, so a record judged while a cap changes can have
+its fit checked against the old value and its opening against the new. The four values are not changed atomically at the lanes, so
 software that changes caps under traffic must accept one record judged with
 a mix of old and new values.
 
@@ -524,7 +528,8 @@ The counters count in ``core_clk``, are 32 bits wide and wrap. A write to
 ``SNAPSHOT`` captures all eight in the same ``core_clk`` cycle and returns
 them in one handshake; ``SNAP_BUSY`` reads 1 until the handshake has
 returned to idle, a few cycles after the counters arrive, and the counter
-registers keep the previous snapshot until then (0 before the first). Event
+registers keep the previous snapshot (0 before the first) until the new
+values arrive, which is before ``SNAP_BUSY`` falls. Event
 pulses are registered before they count, so an event in the capture cycle or
 the cycle before it is in the next snapshot. A write to ``SNAPSHOT`` while
 ``SNAP_BUSY`` is 1 is ignored.
@@ -535,30 +540,41 @@ the cycle before it is in the next snapshot. A write to ``SNAPSHOT`` while
    * - address
      - counter
      - counts
+     - when
    * - 0x020
      - ``RX_FRAMES``
      - frames taken whole and not dropped
+     - when the walker passes the frame to the distributor, which waits
+       while the frame queue is full
    * - 0x024
      - ``DROPPED_FRAMES``
      - frames dropped for packing or length
+     - when the frame's last beat has been taken
    * - 0x028
      - ``UNPARSED_FRAMES``
      - frames sent without a lane
+     - when the walker passes the frame to the distributor, which waits
+       while the frame queue is full
    * - 0x02C
      - ``RECORDS``
      - records sent to lanes
+     - when the record is sent towards its lane
    * - 0x030
      - ``MERGED_SEGMENTS``
      - frames tagged APPEND or APPEND_CLOSE
+     - when the frame's first beat is accepted on ``dma_pld_``
    * - 0x034
      - ``GROUPS_CLOSED``
      - descriptors sent
+     - when the descriptor's last beat is accepted
    * - 0x038
      - ``AGING_CLOSES``
      - descriptors with cause AGING
+     - when the descriptor's last beat is accepted
    * - 0x03C
      - ``VERDICT_ERRORS``
      - verdicts whose handle did not match the frame they were paired with
+     - when the frame is paired with its verdict
 
 Resets
 ------
@@ -611,7 +627,9 @@ A reset of one domain alone:
 - ``fab_rst_n`` alone: the registers return to their reset values and that
   configuration is sent to the core after the reset. Traffic is not stopped.
   A transfer in flight is abandoned and the core keeps its last values until
-  the new one arrives.
+  the new one arrives. A snapshot in flight is abandoned, and the counter
+  registers read 0 until the next one. ``CFG_BUSY`` reads 1 until the reset
+  configuration has reached the core.
 - ``trst_n`` alone: any BIST run stops; traffic is not affected.
 
 Test
@@ -675,18 +693,23 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
 
 There are five BIST engines: 0 to 3 in the lanes (nine register files each)
 and 4 for the staging buffer (eight SRAMs). The run request is synchronized
-into ``core_clk`` and acts only while ``test_mode`` is 1. A rising edge of
-the request clears done and fail and starts all five engines, each running
-March C- over every word of its macros:
+into ``core_clk``, and the engines run while it and ``test_mode`` are both
+1: a run starts when the later of the two rises, which clears done and
+fail, and a fall of either stops the engines and clears done. A core reset
+stops a run, and it starts again after the reset if the request and
+``test_mode`` are still 1. Each of the five engines runs March C- over every
+word of its macros:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
 An engine sets done at the end and sets its fail bit on any mismatch. With
 N words in each of its macros an engine sets done 10N + 2 ``core_clk``
 cycles after it starts (1,282 cycles for a lane, 2,562 for the staging
 buffer). ``BIST_STATUS`` reads done as 0 at any Capture-DR less than
 10N + 2 ``core_clk`` cycles after the Update-DR of ``BIST_RUN`` that raised
-the request, and as 1 at any Capture-DR more than 10N + 62 cycles after it. A
-falling request stops the engines and clears done. Done crosses to ``tck``
-through a synchronizer; fail is held data and is valid once done reads 1.
+the request, and as 1 at any Capture-DR more than 10N + 62 cycles after it,
+with ``tck`` running at 100 MHz in between. Done crosses to ``tck`` through
+a synchronizer, so when ``tck`` is slower or stopped, three rising edges of
+``tck`` must also come between those 10N + 62 cycles and the rising edge in
+Capture-DR. Fail is held data and is valid once done reads 1.
 BIST overwrites the macros and test mode loads the registers behind the
 clock gates every cycle, so a core reset must follow a BIST run before
 traffic resumes.
