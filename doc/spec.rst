@@ -60,8 +60,37 @@ The testbench's workload measures this figure as ``rx_beats_per_kcycle``
 
 A lane takes one record every two cycles, while one flow at line rate sends
 at most one record every three cycles (three beats a frame), so one lane
-alone carries a single flow at line rate. The single-flow run measures it as
-``single_flow_beats_per_kcycle`` (at least 833).
+alone carries a single flow of long groups at line rate. The single-flow run
+measures it as ``single_flow_beats_per_kcycle`` (at least 833).
+
+Closes cost payload cycles only where the order between the streams asks
+for them. A descriptor waits for the last frame of its own lane, which has
+usually left already, and goes out on ``dma_dsc_`` while the payload goes
+on. Where most records close another flow's group and open their own, as
+with 1024 flows of minimum segments in random order, the line rate holds.
+The testbench's close-heavy run measures that load as
+``closes_beats_per_kcycle`` (at least 833). A group that its own frame
+closes is different, because the next OPEN frame of its number may start
+only after both beats of its descriptor, which follow the closing frame's
+last beat. One flow with PSH on every k-th minimum segment is therefore
+bounded at 3k payload beats in 3k + 2 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PSH on every
+     - bound (beats per 1000 cycles)
+   * - 2nd segment
+     - 750
+   * - 3rd segment
+     - 818
+   * - 4th segment
+     - 857
+   * - 8th segment
+     - 923
+
+One lane alone thus carries a single flow of minimum segments at line rate
+when its groups hold four segments or more.
 
 Record credit loop
 ~~~~~~~~~~~~~~~~~~
@@ -499,7 +528,7 @@ by a credit loop, a latency or a frame size, as derived after the table.
      - 647 each
      - 4 for one verdict a cycle, 2 for records alone
    * - descriptor queue
-     - 4 x 152 bits and a 128-bit output register
+     - 4 x 157 bits and a 128-bit output register
      - 759
      - 4
    * - skid queue
@@ -545,7 +574,10 @@ Frame queue
   after the last beat. At one minimum frame every three cycles that is five
   entries, and the walker keeps four more free for the frames already inside
   the distributor (``fq_almost_full``), so about 10 entries carry full rate
-  while DMA takes every beat. The other 22 hold minimum frames while
+  while DMA takes every beat. Once the queue holds 28 entries, the walker
+  stops until it has drained to 24. Taken one frame at a time, the ring
+  writes would stop for a cycle at each frame, and a write after a gap of odd
+  length falls on the bank of the payload read, which then loses a cycle. The other 22 hold minimum frames while
   ``dma_pld_tready`` is low, about 22 x 3.6 = 80 cycles at line rate before
   ``rx_tready`` falls, in line with the stall allowance of the Sizes table.
   The 35 bits are the handle, end address, last byte index, payload offset
@@ -566,14 +598,17 @@ Verdict queues of the builder and the link blocks
   them. The other two let aging closes come between records at one a cycle.
 
 Descriptor queue
-  A descriptor waits from its pairing until every frame paired before it has
-  left on ``dma_pld_`` (an append and close also waits for its own frame),
-  about 10 cycles at full rate, and then takes two cycles on ``dma_dsc_``.
-  If every minimum frame closes a group, one close every 3.6 cycles, three
-  to four descriptors are queued at once, and a full queue holds back the
-  pairing of a closing verdict. Four entries are therefore what a close per
-  frame needs. The 149 bits are the descriptor, and 3 more hold the frame
-  count it waits for.
+  A descriptor waits from its pairing until the last frame that its lane
+  paired before it has left on ``dma_pld_`` (an append and close waits for
+  its own frame), and until every OPEN frame paired before it has offered
+  its first beat, since that frame waits for the descriptors queued ahead of
+  it alone. It then takes two cycles on ``dma_dsc_``, the first in the cycle
+  its frame's last beat is accepted. If every minimum frame closes a group,
+  one close every 3.6 cycles, up to four descriptors are queued at once
+  behind an append and close, which waits about 10 cycles, and a full queue
+  holds back the pairing of a closing verdict. Four entries are therefore
+  what a close per frame needs. The 149 bits are the descriptor, and 8 more
+  hold the frame count and the OPEN frame count that it waits for.
 
 Skid queue
   The payload stream reads the ring into four beat slots. A slot is taken

@@ -1,8 +1,9 @@
 // Descriptor builder. Frames leave the frame queue in arrival order, each paired with the head
 // verdict of its lane (unparsed frames need none), and go to the payload stream with their tag.
 // Closes are queued in closing order: close_prev and append-and-close when their frame is paired,
-// an aging close when it reaches the head of its lane's verdict queue. A descriptor is released
-// once every frame paired before it has left on dma_pld_, append-and-close also after its own.
+// an aging close when it reaches the head of its lane's verdict queue. Each lane keeps the count
+// of its last paired frame, so a close waits only for the frames of its own lane (append-and-close
+// for its own frame) and is released at once when they have left on dma_pld_.
 module rsc_builder
   import rsc_pkg::*;
 (
@@ -53,8 +54,10 @@ module rsc_builder
   output logic cnt_verdict_error
 );
 
-  // Two paired frames ahead of the reads, four beats from grant to acceptance
-  localparam int FRAME_SLOTS = 2;
+  // Three paired frames ahead of the reads, four beats from grant to acceptance. With two, a
+  // single flow of minimum frames makes the walker stop for single cycles, and the ring write after
+  // each such gap takes the bank that the payload read wants.
+  localparam int FRAME_SLOTS = 3;
   localparam int BEAT_SLOTS = 4;
 
   // Frame counts must tell apart every frame paired and not yet sent, plus one for
@@ -64,6 +67,7 @@ module rsc_builder
 
   localparam int FQ_COUNT_W = $clog2(FRAME_QUEUE_DEPTH + 1);
   localparam int FQ_ALMOST_FULL = FRAME_QUEUE_DEPTH - 4;
+  localparam int FQ_RESUME = FQ_ALMOST_FULL - 4;
 
   typedef struct packed {
     logic [HANDLE_W-1:0] handle;
@@ -77,6 +81,7 @@ module rsc_builder
   frame_entry_t fq_in;
   frame_entry_t frame;
   logic [FQ_COUNT_W-1:0] fq_count;
+  logic fq_draining;
 
   logic [LANES-1:0] lane_push;
   logic [VRD_W-1:0] lane_push_data [LANES];
@@ -107,8 +112,19 @@ module rsc_builder
   logic [DSC_COUNT_W-1:0] dsc_sent_count;
   logic dsc_sent_now;
 
+  logic dsc_released;
+
   logic [COUNT_W-1:0] paired_count;
   logic [COUNT_W-1:0] completed_count;
+  logic completed_now;
+  logic [COUNT_W-1:0] opens_paired;
+  logic [COUNT_W-1:0] opens_accepted;
+  logic open_offered;
+
+  logic [LANES-1:0] lane_pair;
+  logic [COUNT_W-1:0] lane_last [LANES];
+  logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] lane_free;
 
   // Frame queue
   assign fq_in = '{
@@ -135,7 +151,20 @@ module rsc_builder
     .head(frame)
   );
 
-  assign fq_almost_full = fq_count >= FQ_COUNT_W'(FQ_ALMOST_FULL);
+  // Once almost full, the queue drains to FQ_RESUME entries before the walker takes frames again.
+  // Taken one frame at a time, the ring writes would stop for a cycle at each frame, and the write
+  // after such a gap lands on the bank of the payload read, which loses that cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fq_draining <= 1'b0;
+    end else if (fq_count >= FQ_COUNT_W'(FQ_ALMOST_FULL)) begin
+      fq_draining <= 1'b1;
+    end else if (fq_count < FQ_COUNT_W'(FQ_RESUME)) begin
+      fq_draining <= 1'b0;
+    end
+  end
+
+  assign fq_almost_full = fq_count >= FQ_COUNT_W'(FQ_ALMOST_FULL) || fq_draining;
 
   // Verdict queues, west lanes 0 and 1, east lanes 2 and 3
   assign lane_push = {east_vrd_valid && east_vrd_lane, east_vrd_valid && !east_vrd_lane,
@@ -227,18 +256,52 @@ module rsc_builder
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       paired_count <= '0;
+      opens_paired <= '0;
       cnt_verdict_error <= 1'b0;
     end else begin
       paired_count <= paired_count + COUNT_W'(pair);
+      opens_paired <= opens_paired + COUNT_W'(pair && frame_user.tag == TAG_OPEN);
       cnt_verdict_error <= verdict_error;
     end
   end
 
-  // Descriptor pushes, one a cycle, an aging close ahead of a frame's close
+  // Last paired frame of each lane, as the completed count that it leaves behind. The busy flag
+  // drops a cycle after the count reaches it, so a lane is free once the flag is low or the count
+  // is there.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_last
+    assign lane_pair[l] = pair && frame.has_lane && frame.lane == 2'(l);
+    assign lane_free[l] = !lane_busy[l] || lane_last[l] == completed_count;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        lane_last[l] <= '0;
+        lane_busy[l] <= 1'b0;
+      end else begin
+        if (lane_pair[l]) begin
+          lane_last[l] <= paired_count + 1'b1;
+        end
+        lane_busy[l] <= lane_pair[l] || !lane_free[l];
+      end
+    end
+  end
+
+  // Descriptor pushes, one a cycle, an aging close ahead of a frame's close. The closed group's
+  // last frame is one of its lane's frames, so the lane's last paired frame bounds it.
   assign dsc_push = aging_serve || pair_closes;
   assign dsc_lane = aging_serve ? aging_lane : frame.lane;
-  assign dsc_required = paired_count
-                      + COUNT_W'(!aging_serve && frame_verdict.disp == DISP_APPEND_CLOSE);
+
+  always_comb begin
+    if (aging_serve) begin
+      dsc_required = lane_last[aging_lane];
+      dsc_released = lane_free[aging_lane];
+    end else if (frame_verdict.disp == DISP_APPEND_CLOSE) begin
+      dsc_required = paired_count + 1'b1;
+      dsc_released = 1'b0;
+    end else begin
+      dsc_required = lane_last[frame.lane];
+      dsc_released = lane_free[frame.lane];
+    end
+  end
 
   rsc_dsc_stream #(
     .COUNT_W(COUNT_W),
@@ -251,11 +314,16 @@ module rsc_builder
     .push_lane(dsc_lane),
     .push_verdict(lane_head[dsc_lane]),
     .push_required(dsc_required),
+    .push_released(dsc_released),
+    .push_opens(opens_paired),
     .room(dsc_room),
     .pushed_count(dsc_pushed_count),
     .sent_count(dsc_sent_count),
     .sent_now(dsc_sent_now),
     .completed_count(completed_count),
+    .completed_now(completed_now),
+    .opens_accepted(opens_accepted),
+    .open_offered(open_offered),
     .dma_dsc_tdata(dma_dsc_tdata),
     .dma_dsc_tlast(dma_dsc_tlast),
     .dma_dsc_tvalid(dma_dsc_tvalid),
@@ -295,6 +363,9 @@ module rsc_builder
     .dsc_sent_count(dsc_sent_count),
     .dsc_sent_now(dsc_sent_now),
     .completed_count(completed_count),
+    .completed_now(completed_now),
+    .opens_accepted(opens_accepted),
+    .open_offered(open_offered),
     .cnt_merged(cnt_merged)
   );
 
@@ -302,5 +373,12 @@ module rsc_builder
     pair && frame.has_lane |-> !(frame_verdict.close_prev && frame_verdict.disp == DISP_APPEND_CLOSE));
   frames_in_flight: assert property (@(posedge core_clk) disable iff (!rst_n)
     COUNT_W'(paired_count - completed_count) <= COUNT_W'(FRAME_SLOTS + BEAT_SLOTS));
+  opens_in_flight: assert property (@(posedge core_clk) disable iff (!rst_n)
+    COUNT_W'(opens_paired - opens_accepted) <= COUNT_W'(paired_count - completed_count));
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    busy_lane_in_flight: assert property (@(posedge core_clk) disable iff (!rst_n)
+      lane_busy[l] |-> COUNT_W'(lane_last[l] - completed_count)
+                       <= COUNT_W'(paired_count - completed_count));
+  end
 
 endmodule

@@ -3,7 +3,8 @@
 // ring_rd_ptr. A read is requested only while one of BEAT_SLOTS slots is free, each slot covering
 // a beat from its grant until it is accepted on dma_pld_, so a skid queue behind the read
 // latency always has room when the DMA stalls. The first beat of an OPEN frame is held in the
-// output register until every descriptor queued up to its pairing has been sent whole.
+// output register until every descriptor queued up to its pairing has been sent whole, and the
+// frames accepted and OPEN frames started are counted for the descriptor stream.
 module rsc_builder_payload
   import rsc_pkg::*;
 #(
@@ -40,6 +41,9 @@ module rsc_builder_payload
   input  logic [DSC_COUNT_W-1:0] dsc_sent_count,
   input  logic dsc_sent_now,
   output logic [COUNT_W-1:0] completed_count,
+  output logic completed_now,
+  output logic [COUNT_W-1:0] opens_accepted,
+  output logic open_offered,
   output logic cnt_merged
 );
 
@@ -94,14 +98,17 @@ module rsc_builder_payload
   logic [KEEP_W-1:0] skid_keep;
   logic [KEEP_W-1:0] arrival_keep;
   logic [KEEP_W-1:0] candidate_keep;
-  logic [DSC_COUNT_W-1:0] dsc_sent_next;
+  logic [DSC_COUNT_W-1:0] dsc_sent_plus;
+  logic candidate_sent;
 
   logic out_clk;
   logic out_full;
   logic out_free;
   logic [DSC_COUNT_W-1:0] out_dsc_tail;
+  logic out_sent;
   logic out_load;
   logic out_merge_first;
+  logic out_open_first;
   logic beat_accept;
 
   // Paired frames
@@ -194,10 +201,15 @@ module rsc_builder_payload
   // needs more than BEAT_SLOTS - 1 entries.
   assign candidate = skid_valid ? skid_head : arrival;
   assign candidate_valid = skid_valid || rd_valid;
-  assign dsc_sent_next = dsc_sent_count + DSC_COUNT_W'(dsc_sent_now);
+
+  // Both counts are compared on flops, and dsc_sent_now only picks the result
+  assign dsc_sent_plus = dsc_sent_count + 1'b1;
+  assign candidate_sent = dsc_sent_now ? candidate.info.dsc_tail == dsc_sent_plus
+                                       : candidate.info.dsc_tail == dsc_sent_count;
+  assign out_sent = dsc_sent_now ? out_dsc_tail == dsc_sent_plus : out_dsc_tail == dsc_sent_count;
   assign candidate_held = candidate.info.first
                        && candidate.info.user.tag == TAG_OPEN
-                       && candidate.info.dsc_tail != dsc_sent_next;
+                       && !candidate_sent;
 
   assign beat_accept = dma_pld_tvalid && dma_pld_tready;
   assign out_free = !out_full || beat_accept;
@@ -224,7 +236,7 @@ module rsc_builder_payload
       if (out_load) begin
         dma_pld_tvalid <= !candidate_held;
       end else if (out_full && !dma_pld_tvalid) begin
-        dma_pld_tvalid <= out_dsc_tail == dsc_sent_next;
+        dma_pld_tvalid <= out_sent;
       end else if (beat_accept) begin
         dma_pld_tvalid <= 1'b0;
       end
@@ -252,18 +264,24 @@ module rsc_builder_payload
     dma_pld_tkeep <= candidate_keep;
     dma_pld_tuser <= candidate.info.user;
     out_dsc_tail <= candidate.info.dsc_tail;
+    out_open_first <= candidate.info.first && candidate.info.user.tag == TAG_OPEN;
     out_merge_first <= candidate.info.first
                     && (candidate.info.user.tag == TAG_APPEND
                         || candidate.info.user.tag == TAG_APPEND_CLOSE);
   end
 
-  // Frames sent, merged frames
+  // Frames sent, OPEN frames started, merged frames
+  assign completed_now = beat_accept && dma_pld_tlast;
+  assign open_offered = dma_pld_tvalid && out_open_first;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       completed_count <= '0;
+      opens_accepted <= '0;
       cnt_merged <= 1'b0;
     end else begin
-      completed_count <= completed_count + COUNT_W'(beat_accept && dma_pld_tlast);
+      completed_count <= completed_count + COUNT_W'(completed_now);
+      opens_accepted <= opens_accepted + COUNT_W'(beat_accept && out_open_first);
       cnt_merged <= beat_accept && out_merge_first;
     end
   end

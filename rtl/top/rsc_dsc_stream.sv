@@ -1,8 +1,9 @@
 // Closed groups wait in the descriptor stream in closing order and leave as two beats on dma_dsc_.
-// Every entry carries the completed-frame count that the payload stream must reach before the
-// descriptor may be offered, and is released for good when the count reaches that value. An entry
-// is freed when its second beat is loaded, while sent_count advances only when that beat is
-// accepted, because an OPEN frame waits for descriptors accepted whole.
+// An entry is released when it is queued or when the payload stream's completed-frame count
+// reaches the value it carries, and the head is loaded in the cycle that frame is accepted. It
+// also waits until every OPEN frame paired before it was queued has offered its first beat. An
+// entry is freed when its second beat is loaded, while sent_count advances only when that beat is
+// accepted, because an OPEN frame waits for descriptors sent whole.
 module rsc_dsc_stream
   import rsc_pkg::*;
 #(
@@ -17,12 +18,17 @@ module rsc_dsc_stream
   input  logic [1:0] push_lane,
   input  logic [VRD_W-1:0] push_verdict,
   input  logic [COUNT_W-1:0] push_required,
+  input  logic push_released,
+  input  logic [COUNT_W-1:0] push_opens,
   output logic room,
   output logic [DSC_COUNT_W-1:0] pushed_count,
   output logic [DSC_COUNT_W-1:0] sent_count,
   output logic sent_now,
 
   input  logic [COUNT_W-1:0] completed_count,
+  input  logic completed_now,
+  input  logic [COUNT_W-1:0] opens_accepted,
+  input  logic open_offered,
 
   output logic [DSC_W-1:0] dma_dsc_tdata,
   output logic dma_dsc_tlast,
@@ -52,6 +58,7 @@ module rsc_dsc_stream
   dsc_t head;
   logic [DSC_QUEUE_DEPTH-1:0][$bits(dsc_t)-1:0] entries;
   logic [DSC_QUEUE_DEPTH-1:0][COUNT_W-1:0] required;
+  logic [DSC_QUEUE_DEPTH-1:0][COUNT_W-1:0] opens;
   logic [DSC_QUEUE_DEPTH-1:0] held;
   logic [DSC_QUEUE_DEPTH-1:0] released;
   logic [PTR_W-1:0] write_ptr;
@@ -63,6 +70,10 @@ module rsc_dsc_stream
   endfunction
 
   logic [DSC_QUEUE_DEPTH-1:0] reached;
+  logic head_opens_done;
+  logic head_waiting;
+  logic head_ready_now;
+  logic head_ready_next;
   logic head_ready;
   logic out_clk;
   logic out_free;
@@ -90,6 +101,7 @@ module rsc_dsc_stream
     logic entry_clk;
     dsc_t value;
     logic [COUNT_W-1:0] value_required;
+    logic [COUNT_W-1:0] value_opens;
 
     rsc_clock_gate u_gate (
       .clk(core_clk),
@@ -101,10 +113,12 @@ module rsc_dsc_stream
     always_ff @(posedge entry_clk) begin
       value <= push_dsc;
       value_required <= push_required;
+      value_opens <= push_opens;
     end
 
     assign entries[i] = value;
     assign required[i] = value_required;
+    assign opens[i] = value_opens;
   end
 
   // Occupancy and release
@@ -123,7 +137,8 @@ module rsc_dsc_stream
       end
       for (int i = 0; i < DSC_QUEUE_DEPTH; i++) begin
         held[i] <= (held[i] && !(pop && read_ptr == PTR_W'(i))) || (push && write_ptr == PTR_W'(i));
-        released[i] <= held[i] && !(pop && read_ptr == PTR_W'(i)) && (released[i] || reached[i]);
+        released[i] <= (held[i] && !(pop && read_ptr == PTR_W'(i)) && (released[i] || reached[i]))
+                     || (push && push_released && write_ptr == PTR_W'(i));
       end
     end
   end
@@ -135,7 +150,19 @@ module rsc_dsc_stream
 
   assign room = !(&held);
   assign head = entries[read_ptr];
-  assign head_ready = held[read_ptr] && (released[read_ptr] || reached[read_ptr]);
+
+  // An OPEN frame paired before the entry was queued does not wait for it, so the entry must not
+  // be offered ahead of that frame's first beat. Those beats are counted when accepted, and the
+  // one on dma_pld_ now counts as well.
+  assign head_opens_done = opens[read_ptr] == opens_accepted
+                        || (open_offered && opens[read_ptr] == opens_accepted + 1'b1);
+
+  // The head also goes in the cycle its last frame is accepted. Everything else is settled on
+  // flops, so completed_now, which follows dma_pld_tready, comes in last.
+  assign head_waiting = held[read_ptr] && head_opens_done;
+  assign head_ready_now = head_waiting && (released[read_ptr] || reached[read_ptr]);
+  assign head_ready_next = head_waiting && required[read_ptr] == completed_count + 1'b1;
+  assign head_ready = head_ready_now || (head_ready_next && completed_now);
 
   // Output register, beat 0 then beat 1 of the head entry
   assign out_free = !dma_dsc_tvalid || dma_dsc_tready;
@@ -169,11 +196,12 @@ module rsc_dsc_stream
     out_aging <= head.cause == CAUSE_AGING;
   end
 
-  // tlast is reset so that no control output is unknown after reset
+  // tlast is reset so that no control output is unknown after reset. It drops whenever the
+  // output register frees without a second beat, loaded or not, so it need not wait for head_ready.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       dma_dsc_tlast <= 1'b0;
-    end else if (load_first || load_second) begin
+    end else if (out_free) begin
       dma_dsc_tlast <= second_beat;
     end
   end
@@ -197,5 +225,9 @@ module rsc_dsc_stream
 
   push_with_room: assert property (@(posedge core_clk) disable iff (!rst_n)
     push |-> room);
+  for (genvar i = 0; i < DSC_QUEUE_DEPTH; i++) begin : g_check
+    no_open_past_entry: assert property (@(posedge core_clk) disable iff (!rst_n)
+      held[i] && opens[i] == opens_accepted |=> !held[i] || opens[i] == opens_accepted);
+  end
 
 endmodule
