@@ -149,7 +149,7 @@ reason = "every register access is taken as a 32-bit word access whatever the tr
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
-reason = "a slave without wait states treats sequential and nonsequential transfers alike"
+reason = "the slave treats sequential and nonsequential transfers alike, since it waits only in its own reset"
 
 [[allow]]
 what = "unread_input"

@@ -209,7 +209,6 @@ module mirid_rsc
   assign rx_tready = walker_rx_tready & core_rst_sync_n;
   assign dma_pld_tvalid = builder_pld_tvalid & core_rst_sync_n;
   assign dma_dsc_tvalid = builder_dsc_tvalid & core_rst_sync_n;
-  assign ahb_hreadyout = fab_rst_sync_n;
   assign ahb_hresp = 1'b0;
 
   // Header walker
@@ -529,6 +528,7 @@ module mirid_rsc
     .ahb_hwrite(ahb_hwrite),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),

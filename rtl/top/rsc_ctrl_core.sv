@@ -1,8 +1,9 @@
 // Core side of the control crossings, the event counters and the configuration bus.
 // A synchronized configuration request loads the core copies from the fab
 // side's held words and sends all four words to the link blocks again, as
-// does every core reset. A synchronized snapshot request captures the eight
-// counters in one cycle and holds them while the acknowledge is up.
+// does every core reset. A snapshot request captures the eight counters once,
+// in the cycle its synchronized level rises, and they hold until the next
+// request, across a core reset too.
 module rsc_ctrl_core
   import rsc_pkg::*;
 (
@@ -156,14 +157,12 @@ module rsc_ctrl_core
 
   assign snap_capture = snap_req_sync && !snap_ack;
 
+  // The acknowledge has no reset, so that a core reset in the middle of a
+  // handshake neither drops it nor takes a second capture while the fab side
+  // may be loading the first. The fab reset holds the request low through
+  // power-up, which makes it known.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      snap_ack <= 1'b0;
-    end else if (snap_capture) begin
-      snap_ack <= 1'b1;
-    end else if (!snap_req_sync) begin
-      snap_ack <= 1'b0;
-    end
+    snap_ack <= snap_req_sync;
   end
 
   always_ff @(posedge core_clk) begin
@@ -173,5 +172,10 @@ module rsc_ctrl_core
       end
     end
   end
+
+  // The fab side may load the words at any time while its request is up, so
+  // they hold from the capture until the request falls, through a core reset too
+  snapshot_held: assert property (@(posedge core_clk)
+    $past(snap_req_sync) && $past(snap_req_sync, 2) |-> $stable(snap_counters));
 
 endmodule

@@ -1,6 +1,8 @@
 // AHB-Lite register slave on fab_clk and the fab side of both clock crossings.
-// Accesses take no wait states: the address phase is registered, writes land
-// at the end of the data phase and reads come straight from the registers.
+// The address phase is registered, writes land at the end of the data phase
+// and reads come straight from the registers. A data phase waits only while
+// the fab reset holds the registers, and then completes on their values after
+// the reset.
 // The configuration and the counter snapshot cross to core_clk in four-phase
 // request and acknowledge handshakes, each side holding its data stable while
 // its own half of the handshake is up.
@@ -17,6 +19,7 @@ module rsc_ctrl_fab
   input  logic ahb_hwrite,
   input  logic [31:0] ahb_hwdata,
   input  logic ahb_hready,
+  output logic ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
 
   // Configuration handshake
@@ -34,7 +37,7 @@ module rsc_ctrl_fab
   input  logic [8*32-1:0] snap_counters
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4303;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -74,8 +77,13 @@ module rsc_ctrl_fab
   logic [31:0] counters [8];
 
   // Address phase
+  // The data phase is tracked outside the fab reset, so that a transfer whose
+  // address phase comes before or during that reset waits for its end. While
+  // the core is in reset as well, as at power-up, the tracking is cleared
+  // instead. The bus may take HREADY from this slave alone, and a flop left in
+  // its power-up state would then stall it and complete a phantom transfer.
   always_ff @(posedge fab_clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !core_active_sync) begin
       data_phase <= 1'b0;
     end else if (ahb_hready) begin
       data_phase <= ahb_hsel && ahb_htrans[1];
@@ -88,6 +96,9 @@ module rsc_ctrl_fab
       data_addr <= ahb_haddr[11:2];
     end
   end
+
+  // Wait while the registers are in reset
+  assign ahb_hreadyout = rst_n || !data_phase;
 
   // Write decode
   assign write_ctrl = data_phase && data_write && (data_addr == ADDR_CTRL);
