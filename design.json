@@ -81,14 +81,14 @@
       "+test=single_flow",
       "+test=merge_rules",
       "+test=frames",
-      "+test=caps",
       "+test=aging",
       "+test=backpressure",
       "+test=own_close",
       "+test=registers",
       "+test=reset_domains",
       "+test=reset_crossing",
-      "+test=tap_bist"
+      "+test=tap_bist",
+      "+test=closes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,10 +13,10 @@ module mirid_rsc_tb;
   localparam bit [11:0] REG_STATUS = 12'h014;
   localparam bit [11:0] REG_SNAPSHOT = 12'h018;
   localparam bit [11:0] REG_COUNTERS = 12'h020;
-  localparam bit [31:0] DESIGN_ID = 32'h5253_4301;
+  localparam bit [31:0] DESIGN_ID = 32'h5253_4303;
 
   // TAP
-  localparam bit [31:0] TAP_IDCODE = 32'h0A3C_5001;
+  localparam bit [31:0] TAP_IDCODE = 32'h2A3C_5001;
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_BIST_RUN = 4'b0100;
   localparam bit [3:0] IR_BIST_STATUS = 4'b0101;
@@ -37,6 +37,13 @@ module mirid_rsc_tb;
 
   // Longest wait for the aging close of a lone group at a timeout of two ticks
   localparam int LONE_CLOSE_CYCLES = 3 * AGE_TICK_CYCLES + int'(AGING_LATE);
+
+  // Core reset positions, a core cycle apart, across a snapshot handshake
+  localparam int SNAPSHOT_SWEEP_CYCLES = 32;
+
+  // Close-rate runs: warm-up, then the window over which the rate is taken
+  localparam int CLOSE_WARM_CYCLES = 2000;
+  localparam int CLOSE_WINDOW_CYCLES = 10000;
 
   // Rising edges of its own clock from a reset release to the rise of rx_tready or ahb_hreadyout
   localparam int CORE_READY_EDGES = 3;
@@ -105,9 +112,11 @@ module mirid_rsc_tb;
   logic [23:0] scan_in = '0;
   wire [23:0] scan_out;
 
-  // The bus ready is the slave's own, except while another slave on the bus holds its data phase with wait states
+  // The bus ready comes from the slave that owns the data phase, which is this block after a selected address
+  // phase, and otherwise another slave whose wait states other_ready gives
   logic other_ready = 1'b1;
-  assign ahb_hready = ahb_hreadyout && other_ready;
+  logic other_owner = 1'b1;
+  assign ahb_hready = other_owner ? other_ready : ahb_hreadyout;
 
   mirid_rsc dut (
     .core_clk(core_clk),
@@ -156,14 +165,27 @@ module mirid_rsc_tb;
   rsc_top_model model;
   config_t registers = CONFIG_RESET;
 
-  // Errors and progress
+  // Errors and progress, and the case that monitors name in their messages
   longint cycle = 0;
   int errors = 0;
   bit verbose = 1'b0;
+  string check_case = "";
 
   function automatic void step(string name);
     if (verbose)
       $display("cycle %0d: %s", cycle, name);
+  endfunction
+
+  // Checks of the newer runs raise $error as well, so that the simulator's exit status shows them
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= 40)
+      $error("cycle %0d: %s", cycle, message);
+    if (errors == 40) begin
+      $display("ERROR: too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void fail(string message);
@@ -427,29 +449,51 @@ module mirid_rsc_tb;
     dma_dsc_tready <= !dsc_stall && (dsc_ready_percent >= 100 || ready_rng.chance(dsc_ready_percent));
   end
 
-  // AHB-Lite master
+  // AHB-Lite master and bus
 
-  bit fab_checks = 1'b0;
   bit fab_armed = 1'b0;
-  int fab_resets = 0;
+
+  // With ready_checks set, ahb_hreadyout follows the fabric reset rule at every edge: 0 only for a data phase
+  // addressed to the block while the slave is in reset, which lasts until the second edge after the release.
+  // The first miss of each reset is reported.
+  bit ready_checks = 1'b0;
+  bit ready_reported = 1'b0;
+  bit bus_waiting = 1'b0;
+  int fab_released_edges = 0;
+  realtime fab_fall_time = 0.0;
 
   always @(posedge fab_clk) begin
-    if (fab_rst_n !== 1'b1) begin
-      if (fab_checks && ahb_hreadyout !== 1'b0)
-        fail($sformatf("ahb_hreadyout=%b in fabric reset", ahb_hreadyout));
-    end else if (fab_armed && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
-      fail($sformatf("AHB control output unknown: hreadyout=%b hresp=%b", ahb_hreadyout, ahb_hresp));
+    bit in_reset;
+    bit expected;
+    in_reset = fab_rst_n !== 1'b1 || fab_released_edges < FAB_READY_EDGES;
+    expected = !(bus_waiting && in_reset);
+    if (ready_checks && !ready_reported && ahb_hreadyout !== expected) begin
+      report_error($sformatf("%s: ahb_hreadyout=%b, expected %b, %s, %s", check_case, ahb_hreadyout, expected,
+                             fab_rst_n !== 1'b1 ? "in a fabric reset"
+                             : $sformatf("%0d edges after a fabric reset", fab_released_edges),
+                             bus_waiting ? "in the data phase of a transfer to the block"
+                             : "with no transfer waiting"));
+      ready_reported = 1'b1;
     end
+    if (fab_rst_n === 1'b1 && fab_armed && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
+      fail($sformatf("AHB control output unknown: hreadyout=%b hresp=%b", ahb_hreadyout, ahb_hresp));
+
+    if (ahb_hready === 1'b1) begin
+      bus_waiting = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+      other_owner <= ahb_hsel !== 1'b1;
+    end
+    if (fab_rst_n !== 1'b1)
+      fab_released_edges = 0;
+    else if (fab_released_edges < FAB_READY_EDGES)
+      fab_released_edges++;
   end
 
   // Inputs change a fifth of a period after the edge, because a task's nonblocking drive can reach the
-  // design's flops in the same edge under the simulator's scheduling. A fabric reset also resets this
-  // master, so a transfer that a reset meets is dropped.
-  task automatic ahb_drive(int resets, bit select, bit [11:0] address, bit [1:0] trans, bit write, bit [2:0] size,
+  // design's flops in the same edge under the simulator's scheduling. The master sits outside the block, so
+  // a fabric reset does not stop its transfers.
+  task automatic ahb_drive(bit select, bit [11:0] address, bit [1:0] trans, bit write, bit [2:0] size,
                            bit [31:0] wdata);
     #(fab_period / 5.0);
-    if (resets != fab_resets)
-      return;
     ahb_hsel = select;
     ahb_haddr = address;
     ahb_htrans = trans;
@@ -461,23 +505,19 @@ module mirid_rsc_tb;
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata, input bit [2:0] size = 3'd2, input bit [1:0] trans = 2'b10,
                               input bit select = 1'b1);
-    int resets;
     rdata = 32'h0;
     @(posedge fab_clk);
-    resets = fab_resets;
-    ahb_drive(resets, select, address, trans, write, size, 32'h0);
+    ahb_drive(select, address, trans, write, size, 32'h0);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
 
-    ahb_drive(resets, 1'b0, address, 2'b00, 1'b0, size, wdata);
+    ahb_drive(1'b0, address, 2'b00, 1'b0, size, wdata);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
 
     rdata = ahb_hrdata;
-    if (resets != fab_resets)
-      return;
     if (ahb_hresp !== 1'b0)
       fail($sformatf("hresp=%b on an access to %h", ahb_hresp, address));
     if (!write && select && trans[1] && $isunknown(ahb_hrdata))
@@ -503,20 +543,18 @@ module mirid_rsc_tb;
   // A write and a read in consecutive address phases
   task automatic ahb_write_read(bit [11:0] write_address, bit [31:0] wdata, bit [11:0] read_address,
                                 output bit [31:0] rdata);
-    int resets;
     @(posedge fab_clk);
-    resets = fab_resets;
-    ahb_drive(resets, 1'b1, write_address, 2'b10, 1'b1, 3'd2, 32'h0);
+    ahb_drive(1'b1, write_address, 2'b10, 1'b1, 3'd2, 32'h0);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
 
-    ahb_drive(resets, 1'b1, read_address, 2'b10, 1'b0, 3'd2, wdata);
+    ahb_drive(1'b1, read_address, 2'b10, 1'b0, 3'd2, wdata);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
 
-    ahb_drive(resets, 1'b0, read_address, 2'b00, 1'b0, 3'd2, 32'h0);
+    ahb_drive(1'b0, read_address, 2'b00, 1'b0, 3'd2, 32'h0);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
@@ -527,13 +565,11 @@ module mirid_rsc_tb;
   // while the bus carries its own write data
   task automatic ahb_transfer_behind(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                      input bit [31:0] other_wdata, input int waits, output bit [31:0] rdata);
-    int resets;
     @(posedge fab_clk);
-    resets = fab_resets;
-    ahb_drive(resets, 1'b0, address ^ 12'h800, 2'b10, 1'b1, 3'd2, 32'h0);
+    ahb_drive(1'b0, address ^ 12'h800, 2'b10, 1'b1, 3'd2, 32'h0);
     @(posedge fab_clk);
 
-    ahb_drive(resets, 1'b1, address, 2'b10, write, 3'd2, other_wdata);
+    ahb_drive(1'b1, address, 2'b10, write, 3'd2, other_wdata);
     other_ready = 1'b0;
     repeat (waits)
       @(posedge fab_clk);
@@ -543,11 +579,17 @@ module mirid_rsc_tb;
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
 
-    ahb_drive(resets, 1'b0, address, 2'b00, 1'b0, 3'd2, wdata);
+    ahb_drive(1'b0, address, 2'b00, 1'b0, 3'd2, wdata);
     do
       @(posedge fab_clk);
     while (ahb_hready !== 1'b1);
     rdata = ahb_hrdata;
+  endtask
+
+  // IDLE transfers from here on, to the block or to another slave
+  task automatic ahb_idle(bit select);
+    @(posedge fab_clk);
+    ahb_drive(select, 12'h000, 2'b00, 1'b0, 3'd2, 32'h0);
   endtask
 
   // TAP driver and monitor
@@ -976,14 +1018,14 @@ module mirid_rsc_tb;
     end
   endtask
 
+  // Before that edge ahb_hreadyout may be low only for a waiting transfer, which ready_checks covers
   task automatic check_fab_release();
-    for (int count = 1; count <= FAB_READY_EDGES; count++) begin
+    repeat (FAB_READY_EDGES)
       @(posedge fab_clk);
-      @(negedge fab_clk);
-      if (ahb_hreadyout !== (count == FAB_READY_EDGES))
-        fail($sformatf("ahb_hreadyout=%b after edge %0d of the fabric reset release, expected to rise after edge %0d",
-                       ahb_hreadyout, count, FAB_READY_EDGES));
-    end
+    @(negedge fab_clk);
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout=%b after edge %0d of the fabric reset release, expected 1", ahb_hreadyout,
+                     FAB_READY_EDGES));
   endtask
 
   // Each reset moves a fraction of a period after an edge of its own clock, never on one
@@ -1015,15 +1057,21 @@ module mirid_rsc_tb;
   endtask
 
   task automatic fab_reset(int cycles);
+    fab_reset_fall();
+    repeat (cycles)
+      @(posedge fab_clk);
+    fab_reset_rise();
+  endtask
+
+  task automatic fab_reset_fall();
     @(posedge fab_clk);
     #(fab_period * real'(rng.range(1, 9)) / 10.0);
     fab_rst_n = 1'b0;
-    fab_resets++;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    repeat (cycles)
-      @(posedge fab_clk);
+    fab_fall_time = $realtime;
+    ready_reported = 1'b0;
+  endtask
+
+  task automatic fab_reset_rise();
     #(fab_period * real'(rng.range(1, 9)) / 10.0);
     fab_rst_n = 1'b1;
     registers = CONFIG_RESET;
@@ -1042,14 +1090,16 @@ module mirid_rsc_tb;
     trst_n = 1'b1;
   endtask
 
-  // Check that the fabric side holds its reset values and reaches the core with them
-  task automatic after_fab_reset();
-    model.set_config(CONFIG_RESET, cycle);
+  // Check that the fabric side holds its reset values, or those of writes that waited through the reset, and
+  // reaches the core with them
+  task automatic after_fab_reset(config_t value = CONFIG_RESET);
+    registers = value;
+    model.set_config(value, cycle);
     ahb_expect(REG_ID, DESIGN_ID, "ID in the first transfer after a fabric reset");
-    ahb_expect(REG_CTRL, 32'h0, "CTRL after a fabric reset");
-    ahb_expect(REG_TIMEOUT, 32'h100, "TIMEOUT after a fabric reset");
-    ahb_expect(REG_CAP_BYTES, 32'(CAP_BYTES_MAX), "CAP_BYTES after a fabric reset");
-    ahb_expect(REG_CAP_SEGS, 32'd64, "CAP_SEGS after a fabric reset");
+    ahb_expect(REG_CTRL, {30'h0, value.age_en, value.merge_en}, "CTRL after a fabric reset");
+    ahb_expect(REG_TIMEOUT, 32'(value.timeout), "TIMEOUT after a fabric reset");
+    ahb_expect(REG_CAP_BYTES, 32'(value.cap_bytes), "CAP_BYTES after a fabric reset");
+    ahb_expect(REG_CAP_SEGS, 32'(value.cap_segs), "CAP_SEGS after a fabric reset");
     wait_config_idle("after a fabric reset");
     model.config_arrived(cycle);
   endtask
@@ -1077,10 +1127,7 @@ module mirid_rsc_tb;
         check_core_release();
       end
       begin
-        repeat (2)
-          @(posedge fab_clk);
-        fab_checks = 1'b1;
-        repeat (14 + rng.range(0, 4))
+        repeat (16 + rng.range(0, 4))
           @(posedge fab_clk);
         #(fab_period * real'(rng.range(1, 9)) / 10.0);
         fab_rst_n = 1'b1;
@@ -1229,6 +1276,61 @@ module mirid_rsc_tb;
       fail($sformatf("%s is %0d, below 833", figure, rate));
     flush_groups();
     check_counters("after the line-rate run");
+  endtask
+
+  // Minimum segments back to back while groups close often. The feed keeps the receive queue full, and the rate
+  // counts the beats taken in a fixed window after a warm-up.
+  task automatic close_rate(int flow_count, int push_every, int bound, string figure);
+    rsc_flow flows[$];
+    longint start_beats = 0;
+    longint window_beats = 0;
+    longint rate;
+    bit done = 1'b0;
+    int sent = 0;
+    string load = flow_count > 1 ? $sformatf("%0d flows in random order", flow_count)
+                  : $sformatf("one flow with PSH on every %0d segments", push_every);
+    step($sformatf("line rate with %s", load));
+    for (int i = 0; i < flow_count; i++)
+      flows.push_back(make_flow(rng, -1));
+
+    fork
+      while (!done) begin
+        rsc_flow flow = flows[rng.range(0, flow_count - 1)];
+        bit [7:0] flags = FLAGS_ACK;
+        sent++;
+        if (push_every > 0 && sent % push_every == 0)
+          flags |= FLAGS_PSH;
+        send(flow, flow.next(4, flags));
+        wait_room(9);
+      end
+      begin
+        wait_cycles(CLOSE_WARM_CYCLES);
+        @(negedge core_clk);
+        start_beats = rx_beats;
+        wait_cycles(CLOSE_WINDOW_CYCLES);
+        @(negedge core_clk);
+        window_beats = rx_beats - start_beats;
+        done = 1'b1;
+      end
+    join
+
+    rate = window_beats * 1000 / CLOSE_WINDOW_CYCLES;
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < bound)
+      report_error($sformatf("%s is %0d, below %0d: %0d beats in %0d cycles from %s", figure, rate, bound,
+                             window_beats, CLOSE_WINDOW_CYCLES, load));
+    wait_sent();
+    flush_groups();
+  endtask
+
+  task automatic test_closes();
+    configure(merging());
+    close_rate(1024, 0, 833, "closes_beats_per_kcycle");
+    close_rate(512, 0, 833, "closes_512_beats_per_kcycle");
+    close_rate(1, 4, 833, "closes_psh4_beats_per_kcycle");
+    close_rate(1, 8, 833, "closes_psh8_beats_per_kcycle");
+    close_rate(1, 2, 750, "closes_psh2_beats_per_kcycle");
+    check_counters("after the close-rate runs");
   endtask
 
   // Runs
@@ -2011,6 +2113,7 @@ module mirid_rsc_tb;
     bit [31:0] earlier[8];
     rsc_flow probe;
     config_t value;
+    realtime written;
     bit zeros;
     bit old;
     configure(merging());
@@ -2039,9 +2142,12 @@ module mirid_rsc_tb;
         send(probe, probe.next(6));
       wait_quiet();
 
-      // fabric reset during a configuration transfer
+      // fabric reset during a configuration transfer, which lands after the reset when its data phase waited
       fork
-        ahb_write(REG_CAP_SEGS, 32'(3 + offset % 3));
+        begin
+          ahb_write(REG_CAP_SEGS, 32'(3 + offset % 3));
+          written = $realtime;
+        end
         begin
           repeat (1 + offset / 2)
             @(posedge fab_clk);
@@ -2050,7 +2156,10 @@ module mirid_rsc_tb;
           fab_reset(16);
         end
       join
-      after_fab_reset();
+      value = CONFIG_RESET;
+      if (written > fab_fall_time)
+        value.cap_segs = 16'(3 + offset % 3);
+      after_fab_reset(value);
       probe = make_flow(rng, rng.range(0, 511));
       for (int i = 0; i < 3; i++)
         send(probe, probe.next(6));
@@ -2061,6 +2170,7 @@ module mirid_rsc_tb;
       random_traffic(6, 100);
       wait_quiet();
       earlier = model.counters;
+      check_case = $sformatf("core reset during a snapshot at offset %0d", offset);
       fork
         ahb_write(REG_SNAPSHOT, 32'h1);
         begin
@@ -2083,13 +2193,17 @@ module mirid_rsc_tb;
       end
       if (!zeros && !old)
         fail($sformatf("snapshot cut by a core reset at offset %0d is neither the old set nor zeros", offset));
+      check_case = "";
       check_counters("after a core reset during a snapshot");
 
-      // fabric reset during a snapshot
+      // fabric reset during a snapshot, which a request that waited through the reset takes afterwards
       random_traffic(6, 100);
       wait_quiet();
       fork
-        ahb_write(REG_SNAPSHOT, 32'h1);
+        begin
+          ahb_write(REG_SNAPSHOT, 32'h1);
+          written = $realtime;
+        end
         begin
           repeat (1 + offset / 2)
             @(posedge fab_clk);
@@ -2099,12 +2213,145 @@ module mirid_rsc_tb;
         end
       join
       after_fab_reset();
+      wait_snapshot_idle("after a fabric reset during a snapshot");
       for (int i = 0; i < 8; i++)
-        ahb_expect(REG_COUNTERS + 12'(4 * i), 32'h0, $sformatf("%s after a fabric reset", counter_name(i)));
+        ahb_expect(REG_COUNTERS + 12'(4 * i), written > fab_fall_time ? model.counters[i] : 32'h0,
+                   $sformatf("%s after a fabric reset", counter_name(i)));
       configure(merging());
       check_counters("after a fabric reset during a snapshot");
     end
     flush_groups();
+  endtask
+
+  // A transfer whose address phase comes gap cycles into a fabric reset, released 16 cycles after that phase
+  task automatic transfer_in_fab_reset(bit write, bit [11:0] address, bit [31:0] wdata, int gap,
+                                       output bit [31:0] rdata);
+    fork
+      begin
+        fab_reset_fall();
+        repeat (gap + 16)
+          @(posedge fab_clk);
+        fab_reset_rise();
+      end
+      begin
+        wait (fab_rst_n === 1'b0);
+        repeat (gap - 2)
+          @(posedge fab_clk);
+        ahb_transfer(write, address, wdata, rdata);
+      end
+    join
+  endtask
+
+  task automatic test_fab_reset_bus();
+    bit [31:0] data;
+    config_t value;
+    ready_checks = 1'b1;
+
+    step("IDLE transfers to the block through fabric resets of 16 to 24 cycles");
+    for (int length = 16; length <= 24; length++) begin
+      check_case = $sformatf("IDLE transfers through a fabric reset of %0d cycles", length);
+      ahb_idle(1'b1);
+      fab_reset(length);
+      repeat (4)
+        @(posedge fab_clk);
+      after_fab_reset();
+    end
+
+    // The bus idles on another slave, so the address phase meets HREADY high whatever the block drives
+    step("a write and a read whose address phases come 2 to 8 cycles into a fabric reset");
+    for (int gap = 2; gap <= 8; gap++) begin
+      check_case = $sformatf("write of CAP_SEGS %0d cycles into a fabric reset", gap);
+      ahb_idle(1'b0);
+      transfer_in_fab_reset(1'b1, REG_CAP_SEGS, 32'd23, gap, data);
+      ahb_read(REG_CAP_SEGS, data);
+      if (data !== 32'd23)
+        report_error($sformatf("%s: CAP_SEGS reads %0d after the reset, expected 23", check_case, data));
+      value = CONFIG_RESET;
+      value.cap_segs = 16'd23;
+      after_fab_reset(value);
+
+      check_case = $sformatf("read of CAP_SEGS %0d cycles into a fabric reset", gap);
+      ahb_idle(1'b0);
+      transfer_in_fab_reset(1'b0, REG_CAP_SEGS, 32'h0, gap, data);
+      if (data !== 32'd64)
+        report_error($sformatf("%s: returned %0d, expected the reset value 64", check_case, data));
+      after_fab_reset();
+    end
+
+    step("a write in its data phase when a fabric reset falls waits for the release and lands");
+    for (int i = 0; i < 8; i++) begin
+      value = CONFIG_RESET;
+      value.cap_segs = 16'(40 + i);
+      check_case = $sformatf("write of CAP_SEGS with %0d in its data phase at a fabric reset", value.cap_segs);
+      fork
+        ahb_write(REG_CAP_SEGS, 32'(value.cap_segs));
+        begin
+          @(posedge fab_clk);
+          fab_reset_fall();
+          repeat (16)
+            @(posedge fab_clk);
+          fab_reset_rise();
+        end
+      join
+      ahb_read(REG_CAP_SEGS, data);
+      if (data !== 32'(value.cap_segs))
+        report_error($sformatf("%s: CAP_SEGS reads %0d after the reset", check_case, data));
+      after_fab_reset(value);
+    end
+    ready_checks = 1'b0;
+
+    step("traffic under the configuration that the last fabric reset left");
+    configure(merging());
+    make_pool(8, 8);
+    random_traffic(30, 200);
+    flush_groups();
+    check_counters("after the fabric resets with transfers");
+  endtask
+
+  // The core reset falls at every core cycle from before the snapshot's capture to after the fabric side has
+  // taken it. The counters read afterwards must be one whole capture: the counts before the reset, or zeros.
+  task automatic test_snapshot_reset();
+    bit [31:0] values[8];
+    bit [31:0] earlier[8];
+    int kept = 0;
+    int cleared = 0;
+    configure(merging());
+    make_pool(8, 8);
+
+    for (int offset = 0; offset < SNAPSHOT_SWEEP_CYCLES; offset++) begin
+      bit zeros = 1'b1;
+      bit old = 1'b1;
+      random_traffic(4, 100);
+      wait_quiet();
+      earlier = model.counters;
+      check_case = $sformatf("core reset %0d cycles into a snapshot", offset);
+      fork
+        ahb_write(REG_SNAPSHOT, 32'h1);
+        begin
+          @(posedge fab_clk);
+          repeat (offset)
+            @(posedge core_clk);
+          core_reset(16, 1'b0);
+        end
+      join
+      after_core_reset();
+      wait_snapshot_idle($sformatf("after a %s", check_case));
+      for (int i = 0; i < 8; i++)
+        ahb_read(REG_COUNTERS + 12'(4 * i), values[i]);
+      foreach (values[i]) begin
+        zeros &= values[i] == 0;
+        old &= values[i] == earlier[i];
+      end
+      kept += old;
+      cleared += zeros && !old;
+      step($sformatf("%s returned %s", check_case, old ? "the counts before it" : zeros ? "zeros" : "a mix"));
+      if (!zeros && !old)
+        report_error($sformatf("%s: counters read %p, neither the counts %p before the reset nor zeros", check_case,
+                               values, earlier));
+      check_counters($sformatf("after a %s", check_case));
+    end
+    check_case = "";
+    step($sformatf("snapshots across a core reset: %0d returned the counts before it, %0d zeros", kept, cleared));
   endtask
 
   task automatic test_reset_random();
@@ -2305,7 +2552,7 @@ module mirid_rsc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = test_name == "tap_bist" || test_name == "reset_crossing" ? 120000 : 60000;
+      watchdog_cycles = test_name inside {"tap_bist", "reset_crossing", "closes"} ? 120000 : 60000;
     fab_period = 2.0 * core_period;
     tck_period = 10.0 * core_period;
     rng = new(64'(seed));
@@ -2351,7 +2598,8 @@ module mirid_rsc_tb;
     send_bytes(garbage(2));
 
     if (!(test_name inside {"workload", "single_flow", "merge_rules", "frames", "caps", "aging", "backpressure",
-                            "own_close", "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist"}))
+                            "own_close", "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist",
+                            "closes", "fab_reset_bus", "snapshot_reset"}))
       fail($sformatf("unknown test %s", test_name));
 
     // Separate if statements, not one case, so that the simulator can give
@@ -2361,8 +2609,10 @@ module mirid_rsc_tb;
       line_rate(16, frame_count > 0 ? frame_count : 3000, "rx_beats_per_kcycle");
     if (test_name == "single_flow")
       line_rate(0, frame_count > 0 ? frame_count : 1500, "single_flow_beats_per_kcycle");
-    if (test_name == "merge_rules")
+    if (test_name == "merge_rules") begin
       test_merge_rules();
+      test_caps();
+    end
     if (test_name == "frames")
       test_frames();
     if (test_name == "caps")
@@ -2378,13 +2628,22 @@ module mirid_rsc_tb;
     if (test_name == "reset_domains") begin
       test_reset_domains();
       test_reset_random();
+      test_fab_reset_bus();
     end
-    if (test_name == "reset_crossing")
+    if (test_name == "reset_crossing") begin
       test_reset_crossing();
+      test_snapshot_reset();
+    end
+    if (test_name == "fab_reset_bus")
+      test_fab_reset_bus();
+    if (test_name == "snapshot_reset")
+      test_snapshot_reset();
     if (test_name == "reset_random")
       test_reset_random();
     if (test_name == "tap_bist")
       test_tap_bist();
+    if (test_name == "closes")
+      test_closes();
 
     wait_quiet();
     if (model.rx_data.size() != 0)

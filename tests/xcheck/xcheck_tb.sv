@@ -116,6 +116,10 @@ module xcheck_tb;
   bit checking;
   bit idle;
 
+  // The slave's data-phase flag loads at the first fab_clk edge
+  int fab_edges;
+  always @(posedge fab_clk) fab_edges++;
+
   task automatic fail(string message);
     failures++;
     if (failures <= REPORT_LIMIT) begin
@@ -144,8 +148,8 @@ module xcheck_tb;
       fail($sformatf("rx_tready %b, dma_pld_tvalid %b, dma_dsc_tvalid %b in core reset",
                      rx_tready, dma_pld_tvalid, dma_dsc_tvalid));
     end
-    if (!fab_rst_n && ahb_hreadyout !== 1'b0) begin
-      fail($sformatf("ahb_hreadyout %b in fabric reset", ahb_hreadyout));
+    if (!fab_rst_n && fab_edges > 0 && ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("ahb_hreadyout %b in fabric reset with the bus idle", ahb_hreadyout));
     end
   end
 
