@@ -448,9 +448,10 @@ Registers
 
 The registers are on the AHB-Lite slave, word-addressed by
 ``ahb_haddr[11:2]``. Every access is taken as a 32-bit access whatever
-``ahb_hsize`` says. There are no wait states and ``ahb_hresp`` is always
-OKAY. Unlisted addresses read as zero and ignore writes. Bits outside the
-listed fields read as 0 and ignore writes.
+``ahb_hsize`` says. There are no wait states outside a fab reset (see
+Resets), and ``ahb_hresp`` is always OKAY. Unlisted addresses read as zero
+and ignore writes. Bits outside the listed fields read as 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -520,9 +521,10 @@ second transfer follows the first, so the core always ends with the last
 value written. A record uses the configuration present when it enters its
 lane's merger, except that the merger reads ``CAP_BYTES`` and ``CAP_SEGS``
 in two successive cycles, so a record judged while a cap changes can have
-its fit checked against the old value and its opening against the new. The four values are not changed atomically at the lanes, so
-software that changes caps under traffic must accept one record judged with
-a mix of old and new values.
+its fit checked against the old value and its opening against the new.
+The four values are not changed atomically at the lanes, so software that
+changes caps under traffic must accept one record judged with a mix of old
+and new values.
 
 The counters count in ``core_clk``, are 32 bits wide and wrap. A write to
 ``SNAPSHOT`` captures all eight in the same ``core_clk`` cycle and returns
@@ -607,13 +609,23 @@ While ``core_rst_n`` is low, ``rx_tready``, ``dma_pld_tvalid`` and
 the third rising edge of ``core_clk`` that follows the rise of
 ``core_rst_n``, and ``ahb_hreadyout`` after the second rising edge of
 ``fab_clk`` that follows the rise of ``fab_rst_n``, when the release meets
-the synchronizer's setup time. While ``fab_rst_n`` is
-low, ``ahb_hreadyout`` is 0. A core reset loses every frame in the ring and
-every open group. The valid bits of all slots are cleared, so no group
-continues across a reset. After the reset the walker discards beats up to
-and including the first ``rx_tlast``. A frame being sent on ``dma_pld_`` is
-cut without ``tlast``, and a descriptor may be cut after its first beat; the
-DMA engine is reset with the block and drops such a partial transfer.
+the synchronizer's setup time. While ``fab_rst_n`` is low,
+``ahb_hreadyout`` is 1, as AHB-Lite requires, except in the data phase of a
+transfer addressed to the block, which waits with ``ahb_hreadyout`` at 0
+until after the second rising edge of ``fab_clk`` that follows the rise of
+``fab_rst_n`` and then completes on the registers as they stand after the
+reset. While ``core_rst_n`` is low as well, as at power-up, the whole block
+is in reset: from the third rising edge of ``fab_clk`` after ``core_rst_n``
+falls, ``ahb_hreadyout`` is 1 and a transfer addressed to the block
+completes without effect. On a bus that takes ``ahb_hready`` from this slave
+alone, ``ahb_hreadyout`` is unknown at power-up until then.
+
+A core reset loses every frame in the ring and every open group. The valid
+bits of all slots are cleared, so no group continues across a reset. After
+the reset the walker discards beats up to and including the first
+``rx_tlast``. A frame being sent on ``dma_pld_`` is cut without ``tlast``,
+and a descriptor may be cut after its first beat; the DMA engine is reset
+with the block and drops such a partial transfer.
 
 A reset of one domain alone:
 
@@ -623,7 +635,9 @@ A reset of one domain alone:
   ``CFG_BUSY`` shows from at most 8 ``fab_clk`` cycles after ``core_rst_n``
   rises until the transfer is done. Counters restart from zero. The frame
   discarded after the reset counts in no counter. A snapshot in flight
-  completes with the values after the reset.
+  returns one whole capture, the counters as they stood when its request
+  reached ``core_clk``: the counts from before the reset, or zeros if the
+  request arrived during it.
 - ``fab_rst_n`` alone: the registers return to their reset values and that
   configuration is sent to the core after the reset. Traffic is not stopped.
   A transfer in flight is abandoned and the core keeps its last values until
@@ -677,7 +691,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x0A3C5001 in revision 1, 0x1A3C5001 in revision 2; the
+     - 32 bits, 0x0A3C5001 in revision 1, 0x1A3C5001 in revision 2,
+       0x2A3C5001 in revision 3; the
        version field [31:28] is the revision less one (see Revisions)
    * - ``BIST_RUN``
      - 0100
@@ -719,7 +734,11 @@ Revisions
 
 The revision is read from the ``ID`` register over AHB and from ``IDCODE``
 through the TAP. Revision 2 changes these two values and nothing else at
-any port or register; the lane is the same in both.
+any port or register. Revision 3 is a new layout of the top. Its
+descriptors leave as soon as the order between the streams allows, the AHB
+slave holds ``ahb_hreadyout`` low in its own reset only for a transfer that
+waits for the registers, and a snapshot in flight at a core reset returns
+one whole capture (see Resets). The lane is the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -736,6 +755,10 @@ any port or register; the lane is the same in both.
      - 1.4, a metal-only change on release 1.3's layout
      - 0x52534302
      - 0x1A3C5001
+   * - 3
+     - 1.5
+     - 0x52534303
+     - 0x2A3C5001
 
 Lane partition
 --------------
