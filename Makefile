@@ -266,8 +266,8 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_scan.json $(1)_ir.csv)
 mode_sdcs = constraints/$(1)/$(2).sdc $(shell sed -n 's:^ *source *\(constraints/[^ ]*\).*:\1:p' constraints/$(1)/$(2).sdc 2>/dev/null)
 
-HANDOFF_MANIFEST_FLAGS ?= --exclude=rev2
-handoff: $(foreach level,$(LEVELS),$(level)-views) $(HANDOFF)/MANIFEST $(if $(REV2_BUILD),,rev2-handoff)
+HANDOFF_MANIFEST_FLAGS ?=
+handoff: $(foreach level,$(LEVELS),$(level)-views) $(HANDOFF)/MANIFEST
 
 $(HANDOFF)/MANIFEST: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) flow/handoff/manifest.py FORCE
 	@flow/handoff/manifest.py $(HANDOFF) $(filter $(HANDOFF)/%,$^) $(HANDOFF_MANIFEST_FLAGS)
@@ -329,8 +329,6 @@ rsc_lane-views-readback: $(HANDOFF)/MANIFEST
 mirid_rsc-views-readback: $(HANDOFF)/MANIFEST
 	tests/handoff/views_readback.py mirid_rsc $(HANDOFF)/mirid_rsc --lane-views $(HANDOFF)/rsc_lane \
 	  --out $(CHECKS)/views_readback/mirid_rsc --jobs $(THREADS)
-	tests/handoff/views_readback.py mirid_rsc $(HANDOFF)/rev2/mirid_rsc --lane-views $(HANDOFF)/rev2/rsc_lane \
-	  --out $(CHECKS)/views_readback/mirid_rsc_rev2 --jobs $(THREADS)
 
 # Layout pictures of the documents, copied into runs/img for a commit. The
 # flow and sign-off write only under BUILD, so that a hand-off names a clean
@@ -355,9 +353,9 @@ signoff/mirid_rsc.sources.toml: $(BUILD)/mirid_rsc/ir/VDD.voltage.csv
 # The summary goes to BUILD/signoff/summary.txt and the target fails if any
 # step failed. SIGNOFF_FLAGS = --record adds the runs to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := lint rsc_lane-eq-synth views rev2-views ir-sources rsc_lane-signoff mirid_rsc-signoff mirid_rsc_rev2-signoff \
+SIGNOFF_STEPS := lint rsc_lane-eq-synth views ir-sources rsc_lane-signoff mirid_rsc-signoff \
   handoff views-readback rsc_lane-floorplan-check mirid_rsc-floorplan-check \
-  rtl-checks final-checks rev2-checks hold-buffers flat-timing lane-power flat-ir
+  rtl-checks final-checks hold-buffers flat-timing lane-power flat-ir
 
 signoff:
 	@mkdir -p $(BUILD)/signoff; summary=$(BUILD)/signoff/summary.txt; failed=0; begin=$$(date +%s); \
@@ -374,8 +372,8 @@ signoff:
 	took=$$(( $$(date +%s) - begin )); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, $$((took / 60)) min" >> $$summary.new; \
 	mv $$summary.new $$summary; echo; cat $$summary; test $$failed -eq 0
 
-.PHONY: ir-sources hold-buffers hold-arrivals $(foreach level,$(LEVELS),$(level)-signoff) mirid_rsc_rev2-signoff
-$(foreach level,$(LEVELS),$(level)-signoff) mirid_rsc_rev2-signoff: %-signoff:
+.PHONY: ir-sources hold-buffers hold-arrivals $(foreach level,$(LEVELS),$(level)-signoff)
+$(foreach level,$(LEVELS),$(level)-signoff): %-signoff:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # The committed feed points of the top's IR analysis must be those of this build
@@ -439,110 +437,13 @@ flat-ir:
 	  --top-power $(BUILD)/signoff/mirid_rsc/power/instances.tsv --lane-power $(BUILD)/signoff/rsc_lane/power/instances.tsv \
 	  --lane-workload $(CHECKS)/power/sta --limits signoff/rsc_lane.limits.toml signoff/mirid_rsc.limits.toml \
 	  --out $(CHECKS)/ir --picture $(CHECKS)/ir/drop.png
-	tests/power/flat_ir.py --top-def $(REV2)/mirid_rsc/final.def --lane-def $(BUILD)/rsc_lane/final.def \
-	  --lef $(filter-out %_tech_1x_201209.lef,$(LEFS)) --sources signoff/mirid_rsc.sources.toml \
-	  --top-power $(BUILD)/signoff/mirid_rsc_rev2/power/instances.tsv --lane-power $(BUILD)/signoff/rsc_lane/power/instances.tsv \
-	  --lane-workload $(CHECKS)/power/sta --limits signoff/rsc_lane.limits.toml signoff/mirid_rsc.limits.toml \
-	  --out $(CHECKS)/ir_rev2 --picture $(CHECKS)/ir_rev2/drop.png
 
 # Flat timing reads the netlists and parasitics that sign-off writes, so it
 # follows a whole sign-off run of both levels (or one with --only parasitics)
 flat-timing:
 	PNR_CMD="$(PNR_CMD)" tests/timing/flat_timing.py --lane $(BUILD)/signoff/rsc_lane --top $(BUILD)/signoff/mirid_rsc \
 	  --out $(CHECKS)/flat
-	PNR_CMD="$(PNR_CMD)" tests/timing/flat_timing.py --lane $(BUILD)/signoff/rsc_lane --top $(BUILD)/signoff/mirid_rsc_rev2 \
-	  --out $(CHECKS)/flat_rev2
 
-# Revision 2 of the top, a metal-only ECO on the routed top (eco/README.rst).
-# The patch goes into a copy of the sources, and the copy is synthesized as
-# the same level under a build folder of its own, with the lane linked in.
-REV2 := $(BUILD)/rev2
-REV2_SRC := $(REV2)/src
-REV2_PATCH ?= eco/rev2.patch
-REV2_TREES := rtl tb tests/bist tests/scan models
-REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) REV2_BUILD=1 mirid_rsc.files=$(REV2_SRC)/rtl/files.f \
-  $(foreach file,final.odb final.def final.v final.gds scan_order.txt,-o $(REV2)/mirid_rsc/$(file))
-
-$(REV2_SRC)/patched: $(REV2_PATCH) $(shell find $(REV2_TREES) -type f) design.json Makefile flow/eco/design_copy.py
-	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/tests
-	cp -r rtl tb models $(REV2_SRC)/ && cp -r tests/bist tests/scan $(REV2_SRC)/tests/
-	patch -d $(REV2_SRC) -p1 --quiet --no-backup-if-mismatch < $(REV2_PATCH)
-	sed -i 's:^rtl/:$(REV2_SRC)/rtl/:' $(REV2_SRC)/rtl/files.f
-	flow/eco/design_copy.py design.json $(REV2_SRC) -o $(REV2)/design.json
-	@mkdir -p $(REV2)/signoff && ln -sfn ../rsc_lane $(REV2)/rsc_lane && ln -sfn ../../signoff/mirid_rsc_rev2 $(REV2)/signoff/mirid_rsc \
-	  && ln -sfn ../../signoff/rsc_lane $(REV2)/signoff/rsc_lane
-	touch $@
-
-$(REV2)/mirid_rsc/synth.v: $(REV2_SRC)/patched FORCE
-	@$(REV2_MAKE) $@
-
-.PHONY: rev2-synth rev2-eco
-rev2-synth: $(REV2)/mirid_rsc/synth.v
-rev2-eco: $(REV2)/mirid_rsc/final.odb
-
-# The ECO: endpoints whose fan-in cones the patch changed, their new logic
-# mapped onto the spare masters, and the plan applied to the base's routed
-# database by flow/mirid_rsc/eco.tcl, which writes the final views too
-REV2_ECO := $(REV2)/mirid_rsc/eco
-REV2_ECO_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(BUILD)/rsc_lane/views/rsc_lane_slow.lib
-# Spare cells are RVT, so their Liberty comes from the RVT files alone
-REV2_SPARE_SOURCES := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz %_RVT_SS_nldm_220123.lib,$(SLOW_LIBS))
-REV2_SPARE_LIBS := $(addprefix $(REV2_ECO)/spare_libs/,$(notdir $(REV2_SPARE_SOURCES:.gz=)))
-REV2_ECO_SCRIPTS := flow/mirid_rsc/eco.tcl $(wildcard flow/eco/*.py) flow/lib/spares.tcl $(call stage_scripts,mirid_rsc,final)
-REV2_ECO_INPUTS := $(BUILD)/mirid_rsc/synth.v $(REV2)/mirid_rsc/synth.v $(BUILD)/mirid_rsc/final.odb \
-  $(BUILD)/mirid_rsc/route.spef $(mirid_rsc.final.inputs)
-$(BUILD)/mirid_rsc/route.spef: $(BUILD)/mirid_rsc/route.odb ;
-
-$(REV2)/mirid_rsc/eco.key: $(REV2_ECO_INPUTS) FORCE
-	$(call write_key,$(REV2_ECO_SCRIPTS) $(call flow_sdcs,mirid_rsc) $(REV2_ECO_INPUTS),$(PNR_VERSION) $(SYNTH_VERSION))
-
-$(REV2)/mirid_rsc/final.odb: $(REV2)/mirid_rsc/eco.key
-	@mkdir -p $(REV2_ECO) $(REV2)/mirid_rsc/logs
-	@echo "ECO of revision 2"
-	flow/eco/cones.py $(BUILD)/mirid_rsc/synth.v $(REV2)/mirid_rsc/synth.v $(addprefix --lib ,$(REV2_ECO_LIBS)) \
-	  --out $(REV2_ECO) | tee $(REV2_ECO)/cones.log
-	flow/eco/spare_lib.py --spares flow/lib/spares.tcl --out $(REV2_ECO)/spare_libs $(REV2_SPARE_SOURCES)
-	$(call synth_map,eco_region,$(REV2_SPARE_LIBS),$(REV2_ECO)/mapped.v,$(REV2_ECO)/region.v) \
-	  > $(REV2_ECO)/mapped.log 2>&1 || { cat $(REV2_ECO)/mapped.log; exit 1; }
-	flow/eco/plan.py $(REV2_ECO)/region.json $(REV2_ECO)/mapped.v -o $(REV2_ECO)/plan.tcl
-	@start=$$(date +%s); \
-	LEVEL=mirid_rsc BUILD_DIR=$(REV2)/mirid_rsc FLOW_SDC=constraints/mirid_rsc/flow.sdc THREADS=$(THREADS) \
-	LANE_VIEWS=$(BUILD)/rsc_lane/views ECO_BASE=$(BUILD)/mirid_rsc ECO_PLAN=$(REV2_ECO)/plan.tcl \
-	$(PNR_CMD) flow/mirid_rsc/eco.tcl > $(REV2)/mirid_rsc/logs/eco.log 2>&1 || { tail -20 $(REV2)/mirid_rsc/logs/eco.log; exit 1; }; \
-	echo "ECO of revision 2: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(spare |Nets with changed pins|  )' $(REV2)/mirid_rsc/logs/eco.log
-	cp $(BUILD)/mirid_rsc/scan_order.txt $(BUILD)/mirid_rsc/scan_chains.txt $(REV2)/mirid_rsc/
-	flow/eco/route_diff.py $(BUILD)/mirid_rsc/final.def $(REV2)/mirid_rsc/final.def | tee $(REV2)/mirid_rsc/reports/eco_diff.txt
-
-# Views, hand-off and the project's own checks of revision 2. Its hand-off
-# holds the lane's views too, and a MANIFEST that names the base and the patch.
-.PHONY: rev2-views rev2-handoff rev2-checks
-rev2-views: $(REV2)/mirid_rsc/final.odb
-	@$(REV2_MAKE) mirid_rsc-views
-
-REV2_HANDOFF := $(HANDOFF)/rev2
-rev2-handoff: rev2-views
-	@mkdir -p $(REV2_HANDOFF)
-	@{ echo "revision 2 of mirid_rsc, a metal-only ECO of the top that this commit builds as release 1.3"; \
-	  echo "base: mirid_rsc/final.def sha256 $$(sha256sum $(BUILD)/mirid_rsc/final.def | cut -c1-16)"; \
-	  echo "patch: $(REV2_PATCH) sha256 $$(sha256sum $(REV2_PATCH) | cut -c1-16)"; \
-	  echo "revised: $$(grep -E '^nets:' $(REV2)/mirid_rsc/reports/eco_diff.txt)"; } > $(REV2)/handoff_notes.txt
-	@$(REV2_MAKE) HANDOFF=$(REV2_HANDOFF) HANDOFF_MANIFEST_FLAGS=--notes=$(REV2)/handoff_notes.txt handoff
-
-# The revised netlist: X check, scan flush, the BIST sweep with the patched
-# bench, the ID and IDCODE read on it, the same read seen to fail on the
-# base, and the layout's change against the base
-rev2-checks: $(REV2)/mirid_rsc/final.odb
-	tests/xcheck/run.sh --netlist mirid_rsc $(CHECKS)/xcheck/mirid_rsc_rev2 $(REV2)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
-	tests/scan/scan_flush.py --top mirid_rsc --chains $(BUILD)/mirid_rsc/scan_order.txt \
-	  --block-chains $(BUILD)/rsc_lane/scan_order.txt --out $(CHECKS)/scan/mirid_rsc_rev2 \
-	  $(REV2)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
-	$(REV2_SRC)/tests/bist/run.py --out $(CHECKS)/bist/mirid_rsc_rev2 $(REV2)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models)
-	tests/eco/id_bench.py $(REV2_SRC)/tb $(REV2)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models) \
-	  --out $(CHECKS)/id_bench/rev2
-	tests/eco/id_bench.py $(REV2_SRC)/tb $(BUILD)/mirid_rsc/final.v $(BUILD)/rsc_lane/final.v $(mirid_rsc.models) \
-	  --out $(CHECKS)/id_bench/base --expect-fail
-	flow/eco/route_diff.py $(BUILD)/mirid_rsc/final.def $(REV2)/mirid_rsc/final.def --max-nets 75
 
 # Lint: the kit's cell models are read for the clock gate, and their own
 # warnings are waived in a generated control file

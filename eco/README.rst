@@ -1,6 +1,12 @@
 Revision 2
 ==========
 
+Revision 3 has a new layout of the top, so the current build makes no ECO.
+The patch and the scripts below stay in the tree as they ran: ``make
+signoff`` at commit 2acafe3 (tag v1.4) builds release 1.3, runs this ECO on
+it and signs off both revisions. The patch applies only to that commit's
+sources.
+
 Revision 2 of the top changes two constants and nothing else. The ``ID``
 register reads 0x52534302, so its low byte gives the revision, and the TAP's
 ``IDCODE`` reads 0x1A3C5001, with version 1 in bits 31 to 28. The lane does
@@ -16,8 +22,8 @@ and synthesizes that copy as the same level under ``build/rev2``.
 ECO flow
 --------
 
-``make rev2-eco`` runs these steps, which the build redoes when the content
-of any input changes.
+At that commit ``make rev2-eco`` runs these steps, which the build redoes
+when the content of any input changes.
 
 #. ``flow/eco/cones.py`` simulates the base and the patched netlist on the
    same random values of every register output, input port and macro output,
@@ -71,5 +77,6 @@ Sign-off
 locked limits. Its ``[frozen]`` table starts from the base's final DEF and
 keeps the ports, pins, pin order, outline, clock tree, placement and base
 layers. Equivalence is proved against the patched RTL's netlist.
-``make signoff`` builds and signs off the lane, the base and revision 2, and
-``make handoff`` writes revision 2's views under ``build/handoff/rev2``.
+There ``make signoff`` builds and signs off the lane, the base and revision
+2, and ``make handoff`` writes revision 2's views under
+``build/handoff/rev2``.
