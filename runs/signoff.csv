@@ -1,34 +1,24 @@
 name,figure,value
+mirid_rsc,bench_closes_512_beats_per_kcycle,943
+mirid_rsc,bench_closes_beats_per_kcycle,913
+mirid_rsc,bench_closes_psh2_beats_per_kcycle,750
+mirid_rsc,bench_closes_psh4_beats_per_kcycle,857
+mirid_rsc,bench_closes_psh8_beats_per_kcycle,923
 mirid_rsc,bench_rx_beats_per_kcycle,1000
-mirid_rsc,bench_single_flow_beats_per_kcycle,929
-mirid_rsc,cell_area_um2,11592.6
+mirid_rsc,bench_single_flow_beats_per_kcycle,997
+mirid_rsc,cell_area_um2,11702.2
 mirid_rsc,core_area_um2,74087.9
 mirid_rsc,die_area_um2,76424.9
 mirid_rsc,excepted_endpoints,2118
 mirid_rsc,exceptions,22
-mirid_rsc,hold_slack_ns,0.006013
+mirid_rsc,hold_slack_ns,0.008327
 mirid_rsc,max_delays_ns,18
 mirid_rsc,period_ns,1
-mirid_rsc,power_mw,432.051
-mirid_rsc,setup_slack_ns,0.039619
-mirid_rsc,synth_cells,44251
-mirid_rsc,timed_endpoints,117785
-mirid_rsc,wire_length_um,732809
-mirid_rsc_rev2,bench_rx_beats_per_kcycle,1000
-mirid_rsc_rev2,bench_single_flow_beats_per_kcycle,929
-mirid_rsc_rev2,cell_area_um2,11611
-mirid_rsc_rev2,core_area_um2,74087.9
-mirid_rsc_rev2,die_area_um2,76424.9
-mirid_rsc_rev2,excepted_endpoints,2118
-mirid_rsc_rev2,exceptions,22
-mirid_rsc_rev2,hold_slack_ns,0.006015
-mirid_rsc_rev2,max_delays_ns,18
-mirid_rsc_rev2,period_ns,1
-mirid_rsc_rev2,power_mw,431.538
-mirid_rsc_rev2,setup_slack_ns,0.039619
-mirid_rsc_rev2,synth_cells,44378
-mirid_rsc_rev2,timed_endpoints,117785
-mirid_rsc_rev2,wire_length_um,732440
+mirid_rsc,power_mw,431.956
+mirid_rsc,setup_slack_ns,0.049076
+mirid_rsc,synth_cells,44815
+mirid_rsc,timed_endpoints,118400
+mirid_rsc,wire_length_um,774640
 rsc_lane,bench_cycles,12063
 rsc_lane,bench_lane_aging_closes,934
 rsc_lane,bench_lane_aging_late_max_cycles,129
