@@ -53,14 +53,14 @@ First review
      - Credit loop of four registers, counted in the interface
        specification.
      - lane ``rate_depth2``, ``rate`` (500 records per 1000 cycles); top
-       ``single_flow`` (929 beats per 1000 cycles) (passing)
+       ``single_flow`` (997 beats per 1000 cycles) (passing)
    * - R5
      - A 17-bit total lets a group reach 65,536 bytes, and the 16-bit IPv6
        payload length wraps.
      - serious
      - 16-bit total and a cap register clamped (now at 65,425, see S4).
-     - top ``caps`` (cap reached exactly and one byte over),
-       ``registers`` (clamp) (passing)
+     - top ``caps`` cases in the ``merge_rules`` run (cap reached exactly
+       and one byte over), ``registers`` (clamp) (passing)
    * - R6
      - Valid bits in the register files survive a core reset and start
        unknown, so a segment after a reset joins a group whose frames were
@@ -179,8 +179,8 @@ Second review
        IPv6 payload, so groups over 65,425 bytes wrap the outer length.
      - serious
      - Cap maximum and clamp set to 65,425 bytes.
-     - top ``registers`` (clamp), ``caps`` (a group landing exactly on
-       65,425) (passing)
+     - top ``registers`` (clamp), ``caps`` cases in the ``merge_rules`` run
+       (a group landing exactly on 65,425) (passing)
    * - S5
      - Duplicate pure ACKs match key, sequence, ACK and TSval and are merged,
        so the host sees one ACK instead of four and fast retransmit never
@@ -458,7 +458,8 @@ MANIFEST, its base layout and its CI time.
        spares are kept from every repair and every scan chain. The ECO
        stage (``flow/mirid_rsc/eco.tcl``, ``eco/README.rst``) makes
        revision 2 on release 1.3's routed top: seven spares, 20 nets
-       rerouted, M8 and M9 unchanged.
+       rerouted, M8 and M9 unchanged. It runs at commit 2acafe3, since
+       revision 3 is a new layout, which places the same spare groups.
      - sign-off's ``equiv``, ``rtl``, ``structure``, ``lvs`` and
        ``gatesim``, scan flush, X check and utilization in runs 15 and 17;
        revision 2's own sign-off with its ``frozen`` table and the ID bench
