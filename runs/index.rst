@@ -374,3 +374,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,611 (routed cells, sign-off)
      - `Release 1.4 <015_release.rst>`_
+   * - 19
+     - a0aae32
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.5 <016_release.rst>`_
+   * - 19
+     - a0aae32
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS (revision 3, new layout; views read-back over its bound at one port)
+     - +49.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 11,702 (routed cells, sign-off)
+     - `Release 1.5 <016_release.rst>`_
