@@ -37,7 +37,7 @@ module rsc_ctrl_fab
   input  logic [8*32-1:0] snap_counters
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4303;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4304;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -77,15 +77,13 @@ module rsc_ctrl_fab
   logic [31:0] counters [8];
 
   // Address phase
-  // The data phase is tracked outside the fab reset, so that a transfer whose
-  // address phase comes before or during that reset waits for its end. While
-  // the core is in reset as well, as at power-up, the tracking is cleared
-  // instead. The bus may take HREADY from this slave alone, and a flop left in
-  // its power-up state would then stall it and complete a phantom transfer.
+  // The data phase is tracked with no reset, so that a transfer whose address
+  // phase comes before or during a fab reset waits for its end, whatever the
+  // core reset does meanwhile. The flag takes a known value at the first
+  // rising edge of fab_clk at which ahb_hready is 1, which the bus gives in
+  // its own reset.
   always_ff @(posedge fab_clk) begin
-    if (!rst_n && !core_active_sync) begin
-      data_phase <= 1'b0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       data_phase <= ahb_hsel && ahb_htrans[1];
     end
   end
