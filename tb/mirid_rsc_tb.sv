@@ -2298,6 +2298,79 @@ module mirid_rsc_tb;
         report_error($sformatf("%s: CAP_SEGS reads %0d after the reset", check_case, data));
       after_fab_reset(value);
     end
+
+    // Both resets stay low for 21 to 24 fabric cycles after the later of the core fall and the address phase,
+    // and are then released 3 to 6 fabric cycles apart. The gap is wider than the random fractions of both
+    // release tasks, so the releases come in the chosen order.
+    step("a write waiting in a fabric reset while the core reset falls and rises as well");
+    for (int i = 0; i < 8; i++) begin
+      bit core_first = i[1];
+      bit fab_last = i[0];
+      int address_gap = rng.range(2, 6);
+      int core_gap = rng.range(2, 6);
+      int overlap = rng.range(21, 24);
+      int apart = rng.range(3, 6);
+      realtime released;
+      realtime completed;
+      value = CONFIG_RESET;
+      value.cap_segs = 16'(18 + 7 * i);
+      check_case = $sformatf("write of CAP_SEGS with %0d %0d cycles into a fabric reset, core reset %s, %s last",
+                             value.cap_segs, address_gap,
+                             core_first ? "first" : $sformatf("%0d cycles after it", core_gap),
+                             fab_last ? "fabric release" : "core release");
+      ahb_idle(1'b0);
+      fork
+        begin
+          wait (fab_rst_n === 1'b0);
+          repeat (address_gap - 2)
+            @(posedge fab_clk);
+          ahb_transfer(1'b1, REG_CAP_SEGS, 32'(value.cap_segs), data);
+          completed = $realtime;
+        end
+
+        if (core_first) begin
+          // core reset, then the fabric reset and the write
+          fork
+            core_reset(2 * (core_gap + 1 + address_gap + overlap + (fab_last ? 0 : apart)), 1'b0);
+            begin
+              wait (core_rst_n === 1'b0);
+              repeat (core_gap)
+                @(posedge fab_clk);
+              fab_reset_fall();
+              repeat (address_gap + overlap + (fab_last ? apart : 0))
+                @(posedge fab_clk);
+              fab_reset_rise();
+              released = $realtime;
+            end
+          join
+        end else begin
+          // fabric reset and the write, then the core reset
+          fab_reset_fall();
+          fork
+            begin
+              repeat (address_gap + core_gap + overlap + (fab_last ? apart : 0))
+                @(posedge fab_clk);
+              fab_reset_rise();
+              released = $realtime;
+            end
+            begin
+              repeat (address_gap + core_gap)
+                @(posedge fab_clk);
+              core_reset(2 * (overlap + (fab_last ? 0 : apart)), 1'b0);
+            end
+          join
+        end
+      join
+
+      if (completed < released + FAB_READY_EDGES * fab_period)
+        report_error($sformatf("%s: data phase completed at %0.1f ns, fabric reset released at %0.1f ns", check_case,
+                               completed, released));
+      ahb_read(REG_CAP_SEGS, data);
+      if (data !== 32'(value.cap_segs))
+        report_error($sformatf("%s: CAP_SEGS reads %0d after both resets", check_case, data));
+      after_fab_reset(value);
+      after_core_reset();
+    end
     ready_checks = 1'b0;
 
     step("traffic under the configuration that the last fabric reset left");
