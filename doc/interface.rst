@@ -464,7 +464,7 @@ writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x52534301 in revision 1, 0x52534302 in revision 2
+     - by revision (see Revisions)
      - design identifier: [31:8] 0x525343 (``RSC`` in ASCII), [7:0] the
        revision (see Revisions)
    * - 0x004
@@ -607,18 +607,25 @@ high.
 While ``core_rst_n`` is low, ``rx_tready``, ``dma_pld_tvalid`` and
 ``dma_dsc_tvalid`` are 0, from the cycle it falls. ``rx_tready`` rises after
 the third rising edge of ``core_clk`` that follows the rise of
-``core_rst_n``, and ``ahb_hreadyout`` after the second rising edge of
-``fab_clk`` that follows the rise of ``fab_rst_n``, when the release meets
-the synchronizer's setup time. While ``fab_rst_n`` is low,
-``ahb_hreadyout`` is 1, as AHB-Lite requires, except in the data phase of a
-transfer addressed to the block, which waits with ``ahb_hreadyout`` at 0
-until after the second rising edge of ``fab_clk`` that follows the rise of
-``fab_rst_n`` and then completes on the registers as they stand after the
-reset. While ``core_rst_n`` is low as well, as at power-up, the whole block
-is in reset: from the third rising edge of ``fab_clk`` after ``core_rst_n``
-falls, ``ahb_hreadyout`` is 1 and a transfer addressed to the block
-completes without effect. On a bus that takes ``ahb_hready`` from this slave
-alone, ``ahb_hreadyout`` is unknown at power-up until then.
+``core_rst_n``, when the release meets the synchronizer's setup time.
+
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is 1, as AHB-Lite requires,
+except in the data phase of a transfer addressed to the block. Such a
+transfer waits with ``ahb_hreadyout`` at 0 until after the second rising
+edge of ``fab_clk`` that follows the rise of ``fab_rst_n``, when the release
+meets the synchronizer's setup time, and then completes on the registers as
+they stand after the reset. ``core_rst_n`` has no part in this, whether it
+falls or rises during the fab reset or stays low throughout.
+
+The slave tracks the data phase with a flop that no reset clears. It takes
+a known state at the first rising edge of ``fab_clk`` at which ``ahb_hready``
+is 1, which a bus gives in its own reset, because the master then drives
+IDLE and every slave drives HREADYOUT high. A bus that takes ``ahb_hready``
+from this slave alone must therefore hold it at 1 for at least one rising
+edge of ``fab_clk`` while ``fab_rst_n`` is low at power-up. Without that
+edge, ``ahb_hreadyout`` can stay 0 (unknown in simulation) until
+``fab_rst_n`` rises, and the flop's power-up state can then complete a
+write that no master issued.
 
 A core reset loses every frame in the ring and every open group. The valid
 bits of all slots are cleared, so no group continues across a reset. After
@@ -691,9 +698,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x0A3C5001 in revision 1, 0x1A3C5001 in revision 2,
-       0x2A3C5001 in revision 3; the
-       version field [31:28] is the revision less one (see Revisions)
+     - 32 bits, by revision; the version field [31:28] is the revision
+       less one (see Revisions)
    * - ``BIST_RUN``
      - 0100
      - 1 bit; Update-DR sets the run request to the value shifted in, and
@@ -738,7 +744,10 @@ any port or register. Revision 3 is a new layout of the top. Its
 descriptors leave as soon as the order between the streams allows, the AHB
 slave holds ``ahb_hreadyout`` low in its own reset only for a transfer that
 waits for the registers, and a snapshot in flight at a core reset returns
-one whole capture (see Resets). The lane is the same in all three.
+one whole capture (see Resets). Revision 4 is a new layout of the top in
+which a transfer waiting in a fab reset completes on the registers whatever
+``core_rst_n`` does meanwhile (see Resets). The lane is the same in all
+four.
 
 .. list-table::
    :header-rows: 1
@@ -759,6 +768,10 @@ one whole capture (see Resets). The lane is the same in all three.
      - 1.5
      - 0x52534303
      - 0x2A3C5001
+   * - 4
+     - 1.6
+     - 0x52534304
+     - 0x3A3C5001
 
 Lane partition
 --------------
