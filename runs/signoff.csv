@@ -6,19 +6,19 @@ mirid_rsc,bench_closes_psh4_beats_per_kcycle,857
 mirid_rsc,bench_closes_psh8_beats_per_kcycle,923
 mirid_rsc,bench_rx_beats_per_kcycle,1000
 mirid_rsc,bench_single_flow_beats_per_kcycle,997
-mirid_rsc,cell_area_um2,11702.2
+mirid_rsc,cell_area_um2,11654.7
 mirid_rsc,core_area_um2,74087.9
 mirid_rsc,die_area_um2,76424.9
 mirid_rsc,excepted_endpoints,2118
 mirid_rsc,exceptions,22
-mirid_rsc,hold_slack_ns,0.008327
+mirid_rsc,hold_slack_ns,0.00583
 mirid_rsc,max_delays_ns,18
 mirid_rsc,period_ns,1
-mirid_rsc,power_mw,431.956
-mirid_rsc,setup_slack_ns,0.049076
-mirid_rsc,synth_cells,44815
+mirid_rsc,power_mw,431.989
+mirid_rsc,setup_slack_ns,0.041862
+mirid_rsc,synth_cells,44732
 mirid_rsc,timed_endpoints,118400
-mirid_rsc,wire_length_um,774640
+mirid_rsc,wire_length_um,755556
 rsc_lane,bench_cycles,12063
 rsc_lane,bench_lane_aging_closes,934
 rsc_lane,bench_lane_aging_late_max_cycles,129
@@ -29,15 +29,15 @@ rsc_lane,bench_lane_records_held,7
 rsc_lane,bench_lane_records_per_kcycle,500
 rsc_lane,bench_lane_records_per_kcycle_late_credit,500
 rsc_lane,bench_lane_verdict_latency_cycles,5
-rsc_lane,cell_area_um2,2449.98
+rsc_lane,cell_area_um2,2465.8
 rsc_lane,core_area_um2,8907.18
 rsc_lane,die_area_um2,9041.06
 rsc_lane,excepted_endpoints,0
 rsc_lane,exceptions,6
-rsc_lane,hold_slack_ns,0.011101
+rsc_lane,hold_slack_ns,0.010228
 rsc_lane,period_ns,1
-rsc_lane,power_mw,83.7848
-rsc_lane,setup_slack_ns,0.090498
+rsc_lane,power_mw,83.7663
+rsc_lane,setup_slack_ns,0.098739
 rsc_lane,synth_cells,11288
 rsc_lane,timed_endpoints,27834
-rsc_lane,wire_length_um,187498
+rsc_lane,wire_length_um,186924
