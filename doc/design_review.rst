@@ -459,7 +459,7 @@ MANIFEST, its base layout and its CI time.
        stage (``flow/mirid_rsc/eco.tcl``, ``eco/README.rst``) makes
        revision 2 on release 1.3's routed top: seven spares, 20 nets
        rerouted, M8 and M9 unchanged. It runs at commit 2acafe3, since
-       revision 3 is a new layout, which places the same spare groups.
+       revisions 3 and 4 are new layouts, which place the same spare groups.
      - sign-off's ``equiv``, ``rtl``, ``structure``, ``lvs`` and
        ``gatesim``, scan flush, X check and utilization in runs 15 and 17;
        revision 2's own sign-off with its ``frozen`` table and the ID bench
