@@ -396,3 +396,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,702 (routed cells, sign-off)
      - `Release 1.5 <016_release.rst>`_
+   * - 20
+     - 09c3764
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.6 <017_release.rst>`_
+   * - 20
+     - 09c3764
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS (revision 4, new layout; views read-back over its bound at two ports)
+     - +41.9
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 11,655 (routed cells, sign-off)
+     - `Release 1.6 <017_release.rst>`_
