@@ -88,7 +88,8 @@
       "+test=reset_domains",
       "+test=reset_crossing",
       "+test=tap_bist",
-      "+test=closes"
+      "+test=closes",
+      "+test=line_rate_backlog"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,6 +45,11 @@ module mirid_rsc_tb;
   localparam int CLOSE_WARM_CYCLES = 2000;
   localparam int CLOSE_WINDOW_CYCLES = 10000;
 
+  // Line-rate backlog runs: a full-rate burst ahead of the second window, and the most frames that may wait
+  localparam int BACKLOG_WINDOW_CYCLES = 10000;
+  localparam int BACKLOG_BURST_CYCLES = 6000;
+  localparam int BACKLOG_LIMIT = 8;
+
   // Rising edges of its own clock from a reset release to the rise of rx_tready or ahb_hreadyout
   localparam int CORE_READY_EDGES = 3;
   localparam int FAB_READY_EDGES = 2;
@@ -1331,6 +1336,79 @@ module mirid_rsc_tb;
     close_rate(1, 8, 833, "closes_psh8_beats_per_kcycle");
     close_rate(1, 2, 750, "closes_psh2_beats_per_kcycle");
     check_counters("after the close-rate runs");
+  endtask
+
+  // Frames whose last beat the source still holds, the one on rx_ included
+  function automatic int frames_waiting();
+    int count = int'(tx_active && tx_beat.last);
+    foreach (tx_queue[i])
+      count += int'(tx_queue[i].last);
+    return count;
+  endfunction
+
+  // Frame n of the window falls due floor(18n / 5) cycles after its start, which is five minimum frames in 18
+  // cycles or 0.833 beats a cycle. Frames are queued at the falling edge, so they never race the driver, and
+  // a frame that falls due while rx_tready is low waits in the source behind the others.
+  task automatic paced_window(rsc_flow flow, int push_every, output int backlog, output longint beats);
+    longint start;
+    longint start_beats;
+    @(negedge core_clk);
+    start = cycle;
+    start_beats = rx_beats;
+    for (int n = 0; 18 * n / 5 < BACKLOG_WINDOW_CYCLES; n++) begin
+      bit [7:0] flags = FLAGS_ACK;
+      if (push_every > 0 && (n + 1) % push_every == 0)
+        flags |= FLAGS_PSH;
+      while (cycle - start < 18 * n / 5)
+        @(negedge core_clk);
+      send(flow, flow.next(4, flags));
+    end
+    while (cycle - start < BACKLOG_WINDOW_CYCLES)
+      @(negedge core_clk);
+    backlog = frames_waiting();
+    beats = rx_beats - start_beats;
+  endtask
+
+  // Frames back to back with rx_tvalid held high, until the last one is taken
+  task automatic full_rate_burst(rsc_flow flow, int push_every, int cycles);
+    longint start = cycle;
+    int sent = 0;
+    while (cycle - start < cycles) begin
+      sent++;
+      send(flow, flow.next(4, sent % push_every == 0 ? FLAGS_ACK | FLAGS_PSH : FLAGS_ACK));
+      wait_room(9);
+    end
+    wait_sent();
+  endtask
+
+  task automatic test_line_rate_backlog();
+    rsc_flow flow = make_flow(rng, -1);
+    int backlog[2];
+    longint beats[2];
+    int worst;
+    string figures;
+    configure(merging());
+
+    step("one flow at line rate with PSH on every fourth segment");
+    paced_window(flow, 4, backlog[0], beats[0]);
+    wait_quiet();
+
+    // The second phase follows the first once it has drained, with no reset between them
+    step("a full-rate burst with PSH on every third segment, then line rate without PSH");
+    full_rate_burst(flow, 3, BACKLOG_BURST_CYCLES);
+    paced_window(flow, 0, backlog[1], beats[1]);
+
+    worst = backlog[0] > backlog[1] ? backlog[0] : backlog[1];
+    figures = $sformatf("phase A %0d frames waiting, %0d beats per 1000 cycles; phase B %0d frames, %0d beats",
+                        backlog[0], beats[0] * 1000 / BACKLOG_WINDOW_CYCLES, backlog[1],
+                        beats[1] * 1000 / BACKLOG_WINDOW_CYCLES);
+    $display("FIGURE line_rate_backlog_frames %0d", worst);
+    $display("bench: line-rate backlog: %s", figures);
+    if (worst > BACKLOG_LIMIT)
+      report_error($sformatf("line_rate_backlog_frames is %0d, above %0d: %s", worst, BACKLOG_LIMIT, figures));
+    wait_sent();
+    flush_groups();
+    check_counters("after the line-rate backlog runs");
   endtask
 
   // Runs
@@ -2672,7 +2750,7 @@ module mirid_rsc_tb;
 
     if (!(test_name inside {"workload", "single_flow", "merge_rules", "frames", "caps", "aging", "backpressure",
                             "own_close", "registers", "reset_domains", "reset_crossing", "reset_random", "tap_bist",
-                            "closes", "fab_reset_bus", "snapshot_reset"}))
+                            "closes", "fab_reset_bus", "snapshot_reset", "line_rate_backlog"}))
       fail($sformatf("unknown test %s", test_name));
 
     // Separate if statements, not one case, so that the simulator can give
@@ -2717,6 +2795,8 @@ module mirid_rsc_tb;
       test_tap_bist();
     if (test_name == "closes")
       test_closes();
+    if (test_name == "line_rate_backlog")
+      test_line_rate_backlog();
 
     wait_quiet();
     if (model.rx_data.size() != 0)
