@@ -13,10 +13,10 @@ module mirid_rsc_tb;
   localparam bit [11:0] REG_STATUS = 12'h014;
   localparam bit [11:0] REG_SNAPSHOT = 12'h018;
   localparam bit [11:0] REG_COUNTERS = 12'h020;
-  localparam bit [31:0] DESIGN_ID = 32'h5253_4304;
+  localparam bit [31:0] DESIGN_ID = 32'h5253_4305;
 
   // TAP
-  localparam bit [31:0] TAP_IDCODE = 32'h3A3C_5001;
+  localparam bit [31:0] TAP_IDCODE = 32'h4A3C_5001;
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_BIST_RUN = 4'b0100;
   localparam bit [3:0] IR_BIST_STATUS = 4'b0101;

@@ -37,7 +37,7 @@ module rsc_ctrl_fab
   input  logic [8*32-1:0] snap_counters
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4304;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4305;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;

@@ -1,9 +1,11 @@
 // Staging ring of 512 beats in two banks of four 256 x 128 SRAMs, bank = address bit 0 and
 // row = address bits [8:1], with macro k of each bank holding beat bits [128k+127:128k].
-// The walker's write always goes, and a read of the bank being written waits (rd_grant low),
-// after which the two alternate banks. Read data is registered once beside each macro pair, so
-// rd_valid and rd_data come two cycles after rd_grant. One March C- engine tests all eight
-// macros at the same address while bist_run is high, and no read is granted meanwhile.
+// The builder's read goes first, and a beat that finds its bank being read waits in a one-beat
+// write holding register until the next cycle, when the read has moved to the other bank. A read
+// waits only when both the held beat and the arriving beat are in its bank, which takes a
+// rewind of the write address after a dropped frame. Read data is registered once beside each
+// macro pair, so rd_valid and rd_data come two cycles after rd_grant. One March C- engine tests
+// all eight macros at the same address while bist_run is high, and no read is granted meanwhile.
 module rsc_staging
   import rsc_pkg::*;
 (
@@ -43,17 +45,61 @@ module rsc_staging
   logic [BANKS-1:0] bank_ce;
   logic [ROW_W-1:0] bank_row [BANKS];
 
+  logic [BEAT_W-1:0] bank_wdata [BANKS];
+
+  logic held_valid;
+  logic [HANDLE_W-1:0] held_addr;
+  logic [BEAT_W-1:0] held_data;
+  logic held_blocked;
+  logic held_write;
+  logic held_load;
+  logic held_clk;
+  logic direct_write;
+
   logic read_pending;
   logic read_bank;
 
-  // Bank arbitration
-  assign rd_grant = rd_req && !(wr_en && wr_addr[0] == rd_addr[0]) && !bist_active;
+  // Bank arbitration. The held beat and the arriving beat both in the read's bank can only
+  // follow a rewind, and then the held beat is written first to keep the writes in order.
+  assign held_blocked = held_valid && wr_en && held_addr[0] == rd_addr[0] && wr_addr[0] == rd_addr[0];
+  assign rd_grant = rd_req && !held_blocked && !bist_active;
+
+  assign held_write = held_valid && !(rd_grant && held_addr[0] == rd_addr[0]);
+  assign direct_write = wr_en && !(rd_grant && wr_addr[0] == rd_addr[0])
+                     && !(held_write && wr_addr[0] == held_addr[0]);
+  assign held_load = wr_en && !direct_write;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_control
-    assign bank_write[b] = wr_en && wr_addr[0] == 1'(b);
+    logic held_here;
+
+    assign held_here = held_valid && held_addr[0] == 1'(b);
     assign bank_read[b] = rd_grant && rd_addr[0] == 1'(b);
+    assign bank_write[b] = (held_write && held_here) || (direct_write && wr_addr[0] == 1'(b));
     assign bank_ce[b] = bank_write[b] || bank_read[b];
-    assign bank_row[b] = bank_write[b] ? wr_addr[HANDLE_W-1:1] : rd_addr[HANDLE_W-1:1];
+    assign bank_row[b] = bank_read[b] ? rd_addr[HANDLE_W-1:1]
+                       : held_here ? held_addr[HANDLE_W-1:1] : wr_addr[HANDLE_W-1:1];
+    assign bank_wdata[b] = held_here ? held_data : wr_data;
+  end
+
+  // Write holding register
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load || (held_valid && !held_write);
+    end
+  end
+
+  rsc_clock_gate u_held_gate (
+    .clk(core_clk),
+    .en(held_load),
+    .test_en(test_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr <= wr_addr;
+    held_data <= wr_data;
   end
 
   // Read pipeline
@@ -83,7 +129,7 @@ module rsc_staging
         .ce(bank_ce[b]),
         .we(bank_write[b]),
         .addr(bank_row[b]),
-        .wdata(wr_data[k*SLICE_W +: SLICE_W]),
+        .wdata(bank_wdata[b][k*SLICE_W +: SLICE_W]),
         .rdata(bank_rdata[b]),
         .bist_active(bist_active),
         .bist_read(bist_read),
@@ -108,6 +154,13 @@ module rsc_staging
 
     assign rd_data[k*SLICE_W +: SLICE_W] = read_word;
   end
+
+  held_beat_written_next: assert property (@(posedge core_clk) disable iff (!rst_n)
+    held_valid && !held_write |=> !held_valid || held_write);
+  read_not_held: assert property (@(posedge core_clk) disable iff (!rst_n)
+    rd_grant && held_valid |-> held_addr != rd_addr);
+  write_placed: assert property (@(posedge core_clk) disable iff (!rst_n)
+    held_load |-> !held_valid || held_write);
 
   // Memory test
   rsc_bist_march #(

@@ -40,7 +40,7 @@ module rsc_tap
   localparam logic [3:0] IR_BIST_RUN = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h3A3C_5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4A3C_5001;
 
   tap_state_t state;
   tap_state_t state_next;

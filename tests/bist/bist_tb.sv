@@ -9,7 +9,7 @@ module bist_tb;
   localparam real FAB_PERIOD = 2.0;
   localparam real TCK_PERIOD = 10.0;
 
-  localparam bit [31:0] IDCODE = 32'h3A3C_5001;
+  localparam bit [31:0] IDCODE = 32'h4A3C_5001;
   localparam bit [3:0] IR_BIST_RUN = 4'b0100;
   localparam bit [3:0] IR_BIST_STATUS = 4'b0101;
 
