@@ -1579,6 +1579,74 @@ module mirid_rsc_tb;
         fail($sformatf("no verdict with disposition %0d was exercised", disp));
   endtask
 
+  // A tkeep that breaks the packing rules, for a last beat or for any other beat
+  function automatic bit [KEEP_W-1:0] broken_keep(bit last);
+    int shift = rng.range(1, KEEP_W - 2);
+    case (rng.range(0, 2))
+      0: return last ? '0 : ~(KEEP_W'(1) << rng.range(0, KEEP_W - 1));
+      1: return last ? ~({KEEP_W{1'b1}} >> shift) : {KEEP_W{1'b1}} >> shift;
+      default: return ({KEEP_W{1'b1}} >> shift) & ~(KEEP_W'(1) << rng.range(0, KEEP_W - 2 - shift));
+    endcase
+  endfunction
+
+  // A frame of the flow that is dropped at its first, second or a later beat, or a lone broken beat. The
+  // flow takes back the sequence space, because a dropped frame never reaches a lane.
+  function automatic void send_dropped(rsc_flow flow, int idle);
+    int choice = rng.range(0, 9);
+    segment_t segment;
+    bytes_t frame;
+    int beats;
+    int at;
+
+    // A lone broken beat is drawn four times in ten, because it is the drop that most often brings the write
+    // address back into the bank it has just written
+    if (choice < 4) begin
+      send_beat(broken_keep(1'b1), 1'b1, idle);
+      return;
+    end
+
+    segment = flow.next(choice >= 8 ? 4 + KEEP_W * rng.range(0, 2) : 4);
+    flow.seq = segment.seq;
+    frame = flow.build(segment);
+    beats = (frame.size() + KEEP_W - 1) / KEEP_W;
+    at = choice >= 8 ? rng.range(2, beats - 1) : (choice - 4) / 2;
+    send_bytes(frame, idle);
+    tx_queue[tx_queue.size() - beats + at].keep = broken_keep(at == beats - 1);
+  endfunction
+
+  // Runs of one to three dropped frames among minimum segments of several flows, each run followed by a kept
+  // frame. The receive queue never empties and DMA is always ready, so the write address rewinds while the
+  // payload stream reads the ring at full rate.
+  task automatic dropped_at_full_rate(int frames);
+    rsc_flow flows[$];
+    rsc_flow flow;
+    int sent = 0;
+    step("dropped frames among back-to-back minimum segments, DMA always ready");
+    pld_ready_percent = 100;
+    dsc_ready_percent = 100;
+    for (int i = 0; i < 8; i++)
+      flows.push_back(make_flow(rng, -1));
+
+    // A one-cycle gap comes ahead of a quarter of the frames
+    while (sent < frames) begin
+      repeat (rng.range(1, 3)) begin
+        send_dropped(flows[rng.range(0, flows.size() - 1)], int'(rng.chance(25)));
+        sent++;
+        wait_room(9);
+      end
+      repeat (rng.range(1, 4)) begin
+        flow = flows[rng.range(0, flows.size() - 1)];
+        send(flow, flow.next(4), int'(rng.chance(25)));
+        sent++;
+        wait_room(9);
+      end
+    end
+
+    wait_sent();
+    flush_groups();
+    check_counters("after the dropped frames at full rate");
+  endtask
+
   task automatic test_frames();
     rsc_flow a;
     rsc_flow flows[4];
@@ -1659,6 +1727,8 @@ module mirid_rsc_tb;
     rx_gap_percent = 0;
     flush_groups();
     check_counters("after the frame checks");
+
+    dropped_at_full_rate(5000);
   endtask
 
   task automatic test_caps();
