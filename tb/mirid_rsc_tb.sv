@@ -1369,11 +1369,12 @@ module mirid_rsc_tb;
     beats = rx_beats - start_beats;
   endtask
 
-  // Frames back to back with rx_tvalid held high, until the last one is taken
+  // Frames back to back with rx_tvalid held high, until the last one is taken. The burst runs on to a PSH
+  // segment, so the window after it starts on a closed group whatever the rate reached.
   task automatic full_rate_burst(rsc_flow flow, int push_every, int cycles);
     longint start = cycle;
     int sent = 0;
-    while (cycle - start < cycles) begin
+    while (cycle - start < cycles || sent % push_every != 0) begin
       sent++;
       send(flow, flow.next(4, sent % push_every == 0 ? FLAGS_ACK | FLAGS_PSH : FLAGS_ACK));
       wait_room(9);
