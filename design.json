@@ -88,8 +88,7 @@
       "+test=reset_domains",
       "+test=reset_crossing",
       "+test=tap_bist",
-      "+test=closes",
-      "+test=line_rate_backlog"
+      "+test=closes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1390,6 +1390,11 @@ module mirid_rsc_tb;
     string figures;
     configure(merging());
 
+    // The first window starts from a core reset, with the frame that the walker discards after it
+    wait_quiet();
+    core_reset(16);
+    send_bytes(garbage(2));
+
     step("one flow at line rate with PSH on every fourth segment");
     paced_window(flow, 4, backlog[0], beats[0]);
     wait_quiet();
@@ -2829,8 +2834,10 @@ module mirid_rsc_tb;
     // top-level statements, and the case became one 12.9 MB function.
     if (test_name == "workload")
       line_rate(16, frame_count > 0 ? frame_count : 3000, "rx_beats_per_kcycle");
-    if (test_name == "single_flow")
+    if (test_name == "single_flow") begin
       line_rate(0, frame_count > 0 ? frame_count : 1500, "single_flow_beats_per_kcycle");
+      test_line_rate_backlog();
+    end
     if (test_name == "merge_rules") begin
       test_merge_rules();
       test_caps();
