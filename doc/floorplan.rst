@@ -245,7 +245,7 @@ signals                                                      from, to           
 ``west_lane_ready``                                          link to distributor       2
 ``west_vrd_data``, ``west_vrd_valid``, ``west_vrd_lane``     link to builder           162
 ``west_vrd_credit``                                          builder to link           2
-``ring_wr_data[255:0]``                                      walker to slices 0 and 1  256
+bank write data of slices 0 and 1 (arriving or held beat)   staging to slices         512
 read words of slices 0 and 1                                 slices to builder         256
 bank rows, enables and writes, read bank, read gate enable   staging to slices         22
 BIST control, address and data, mismatch of four macros      staging BIST              16
@@ -256,7 +256,7 @@ top chains, out and back along their bands                   scan flops         
 counter events                                               core to control           8
 BIST run, done and fail                                      BIST control, lanes 2, 3  7
 lane reset copies                                            reset synchronizer        3
-total                                                                                  1,027
+total                                                                                  1,283
 ===========================================================  ========================  =====
 
 The cut over the middle of that macro offers 1,312 M6 tracks, less 96 under
@@ -267,16 +267,16 @@ counts the nets whose guides pass the cut.
 =====  ==========  ======  ============  ======
 layer  over macro  tracks  beside macro  tracks
 =====  ==========  ======  ============  ======
-M2     0           0       288           381
-M4     0           0       232           286
-M6     508         1,216   153           202
+M2     0           0       248           381
+M4     0           0       202           286
+M6     729         1,216   124           202
 =====  ==========  ======  ============  ======
 
-That is 1,098 nets at the west cut and 1,228 at the east cut. Placement puts
+That is 1,234 nets at the west cut and 1,383 at the east cut. Placement puts
 part of the builder's payload path and its output registers beside the
 pairs, so some read data crosses twice, once as the staging read word and
 once as a builder net or a ``dma_pld_tdata`` port net. The global route ends
-with 250 gcell edges above the adjusted capacity and none without free
+with 1,875 gcell edges above the adjusted capacity and none without free
 tracks, so the crossing fits.
 
 Power grid

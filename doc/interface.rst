@@ -439,9 +439,14 @@ Frames are stored whole in a ring of 512 beats before they leave, in two
 banks (beat address bit 0). A frame's handle is the ring address of its
 first beat. Handles start at 0 after every core reset and advance over the
 beats of every frame that is not dropped, so dropped frames and the frame
-discarded after a reset take no handle. When a beat arrives on a cycle where the builder
-wants to read the same bank, the write goes first and the read waits one
-cycle. Because both addresses advance by one, the two then alternate banks.
+discarded after a reset take no handle.
+
+The payload stream's read goes first. A beat that arrives for the bank
+being read waits in a one-beat write holding register and is written in the
+next cycle, when the read has moved to the other bank, so the ring writes
+cost the payload stream no reads. A read waits one cycle only when the held
+beat and the arriving beat are both in its bank, which happens only after a
+dropped frame has rewound the write address.
 
 Registers
 ---------
@@ -746,8 +751,10 @@ slave holds ``ahb_hreadyout`` low in its own reset only for a transfer that
 waits for the registers, and a snapshot in flight at a core reset returns
 one whole capture (see Resets). Revision 4 is a new layout of the top in
 which a transfer waiting in a fab reset completes on the registers whatever
-``core_rst_n`` does meanwhile (see Resets). The lane is the same in all
-four.
+``core_rst_n`` does meanwhile (see Resets). Revision 5 is a new layout of
+the top in which the ring writes cost the payload stream no reads, so one
+flow of minimum segments at line rate is taken whole after any earlier load
+(see Staging ring). The lane is the same in all five.
 
 .. list-table::
    :header-rows: 1
@@ -772,6 +779,10 @@ four.
      - 1.6
      - 0x52534304
      - 0x3A3C5001
+   * - 5
+     - 1.7
+     - 0x52534305
+     - 0x4A3C5001
 
 Lane partition
 --------------

@@ -26,8 +26,9 @@ minimum tunneled segments (160 bytes, three beats) at line rate from many
 flows spread over all four lanes, every segment merged into its flow's open
 group, and one staging bank written while the other is read in every cycle.
 The ring's banks are interleaved by beat address bit 0 and the write and read
-addresses both advance by one, so once a read has waited a cycle for the
-write the two alternate banks (interface specification, Staging ring).
+addresses both advance by one. A beat that finds its bank being read waits a
+cycle in the write holding register, and the two then alternate banks
+(interface specification, Staging ring).
 
 The top testbench's workload run (``+test=workload``) makes this case. It
 sends 3,000 segments of 4 payload bytes from 64 flows, 16 in each lane, back

@@ -90,7 +90,13 @@ bounded at 3k payload beats in 3k + 2 cycles:
      - 923
 
 One lane alone thus carries a single flow of minimum segments at line rate
-when its groups hold four segments or more.
+when its groups hold four segments or more. The testbench's backlog run
+offers such a flow at exactly line rate, five frames every 18 cycles, for
+10,000 cycles from reset with PSH on every fourth segment, and again
+without PSH after 6,000 cycles of the same flow at full input rate with PSH
+on every third segment. Every frame offered must be taken, and
+``line_rate_backlog_frames``, the most frames still waiting at the end of
+either run, must be at most 8.
 
 Record credit loop
 ~~~~~~~~~~~~~~~~~~
@@ -242,9 +248,9 @@ The top:
      - area (um2)
      - macros
    * - level's own logic
-     - 3,760
+     - 3,778
      - 23
-     - 188
+     - 190
      -
    * - ``u_bist_ctrl``
      - 48
@@ -252,27 +258,27 @@ The top:
      - 9
      -
    * - ``u_builder``
-     - 14,389
+     - 14,438
      - 7,069
-     - 2,800
+     - 2,802
      -
    * - ``u_builder.g_lane[*].u_verdict_queue`` (x4)
-     - 4,173
+     - 4,174
      - 2,588
      - 958
      -
    * - ``u_builder.u_dsc_stream``
-     - 1,880
+     - 1,887
      - 779
-     - 350
+     - 351
      -
    * - ``u_builder.u_frame_queue``
-     - 1,893
+     - 1,931
      - 1,142
      - 434
      -
    * - ``u_builder.u_payload``
-     - 5,871
+     - 5,877
      - 2,526
      - 1,015
      -
@@ -282,7 +288,7 @@ The top:
      - 61
      -
    * - ``u_builder.u_payload.u_skid_fifo``
-     - 2,801
+     - 2,799
      - 1,661
      - 601
      -
@@ -292,19 +298,19 @@ The top:
      - 1
      -
    * - ``u_ctrl_core``
-     - 1,758
+     - 1,721
      - 598
-     - 283
+     - 282
      -
    * - ``u_ctrl_fab``
-     - 814
+     - 813
      - 377
      - 146
      -
    * - ``u_distributor``
-     - 4,866
+     - 4,862
      - 827
-     - 783
+     - 782
      -
    * - ``u_fab_rst_sync``
      - 3
@@ -312,64 +318,69 @@ The top:
      - 1
      -
    * - ``u_link_east``
-     - 3,336
+     - 3,338
      - 2,496
      - 840
      -
    * - ``u_link_east.lane[*].u_queue`` (x2)
-     - 1,345
+     - 1,344
      - 1,294
      - 384
      -
    * - ``u_link_west``
-     - 3,336
+     - 3,342
      - 2,496
      - 840
      -
    * - ``u_link_west.lane[*].u_queue`` (x2)
-     - 1,347
+     - 1,344
      - 1,294
      - 384
      -
    * - ``u_staging``
-     - 2,306
-     - 543
-     - 352
+     - 4,490
+     - 1,065
+     - 652
+     - 8
+   * - ``u_staging.g_slice[*].g_bank[*].u_ram`` (x8)
+     - 2,048
+     - 0
+     - 194
      - 8
    * - ``u_staging.u_bist``
-     - 700
+     - 696
      - 28
      - 81
      -
    * - ``u_tap``
-     - 152
+     - 154
      - 46
-     - 24
+     - 25
      -
    * - ``u_walker``
-     - 9,961
+     - 9,955
      - 3,058
-     - 1,623
+     - 1,621
      -
    * - ``u_walker.u_header``
-     - 3,643
+     - 3,660
      - 1,210
      - 603
      -
    * - ``u_walker.u_payload``
-     - 1,627
+     - 1,622
      - 107
      - 218
      -
    * - ``u_walker.u_summary``
-     - 2,025
+     - 2,018
      - 946
-     - 366
+     - 365
      -
    * - total
-     - 44,732
-     - 17,560
-     - 7,890
+     - 46,945
+     - 18,082
+     - 8,191
      - 8
 
 A level's own logic is mostly inverters that synthesis places behind unit
@@ -482,7 +493,7 @@ them out. Each group holds 13 cells of 1.254 um2, one of them a flop.
 
 With four lanes that is 98 groups, 1,274 cells and 122.9 um2.
 
-With four lanes the engine has 89,884 cells and 34,296 flops at synthesis.
+With four lanes the engine has 92,097 cells and 34,818 flops at synthesis.
 The metadata queue depth changes only the lane:
 
 .. list-table::
@@ -508,7 +519,7 @@ The metadata queue depth changes only the lane:
 Where the flops are
 ~~~~~~~~~~~~~~~~~~~
 
-About three quarters of the flops (26,228 of 34,296, with each lane
+About three quarters of the flops (26,750 of 34,818, with each lane
 counted) sit in the queues and pipeline registers below. Each is sized
 by a credit loop, a latency or a frame size, as derived after the table.
 
@@ -565,7 +576,7 @@ by a credit loop, a latency or a frame size, as derived after the table.
      - 2 entries for records, 3 with aging closes between them
    * - staging ring
      - 512 beats in eight SRAMs
-     - 512 (read data)
+     - 1,034 (read data and write holding register)
      - more than 256 beats, so 512
 
 Frame queue
@@ -575,9 +586,7 @@ Frame queue
   entries, and the walker keeps four more free for the frames already inside
   the distributor (``fq_almost_full``), so about 10 entries carry full rate
   while DMA takes every beat. Once the queue holds 28 entries, the walker
-  stops until it has drained to 24. Taken one frame at a time, the ring
-  writes would stop for a cycle at each frame, and a write after a gap of odd
-  length falls on the bank of the payload read, which then loses a cycle. The other 22 hold minimum frames while
+  stops until it has drained to 24. The other 22 hold minimum frames while
   ``dma_pld_tready`` is low, about 22 x 3.6 = 80 cycles at line rate before
   ``rx_tready`` falls, in line with the stall allowance of the Sizes table.
   The 35 bits are the handle, end address, last byte index, payload offset
@@ -666,8 +675,11 @@ Staging ring
   must fit whole, and a ring of 256 beats would take it only when empty. The
   SRAMs hold 256 words, so two banks (512 beats) are the smallest ring
   above that, and they let a largest frame be written while the one before
-  it is read. The ring is as wide as a beat, and its 512 flops register the read
-  data of the four 128-bit slices.
+  it is read. The ring is as wide as a beat, and 512 flops register the read
+  data of the four 128-bit slices. The write holding register (a beat, its
+  address and a valid flag, 522 flops) lets a beat that finds its bank being
+  read wait one cycle. A read lost to a write could never be made up,
+  because both the ring read and ``dma_pld_`` carry at most one beat a cycle.
 
 In short, the metadata queue is both deeper than the rate needs and one
 register deeper than its credits can fill. The verdict queues of the builder
