@@ -418,3 +418,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 11,655 (routed cells, sign-off)
      - `Release 1.6 <017_release.rst>`_
+   * - 21
+     - b1145e0
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.7 <018_release.rst>`_
+   * - 21
+     - b1145e0
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS (revision 5, new layout; views read-back over its bound at three ports)
+     - +34.7
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 12,302 (routed cells, sign-off)
+     - `Release 1.7 <018_release.rst>`_
