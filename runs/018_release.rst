@@ -160,7 +160,7 @@ Not run or not met
   inconclusive after its 1,800 s budget (1,419 registers of the RTL without
   a relation found). Sign-off's ``equiv`` and ``rtl`` prove the final netlist.
 - The views read-back stays over its bound, as above.
-- DRC: sign-off's ``drc`` in this run and ``--seed`` draws 1 to 4 on the
-  development build's identical layout (same DEF) covered 333 of the 790
-  windows (42.2%, ``tests/metrics/drc_draws.py``), each draw passing with no
+- DRC: sign-off's ``drc`` in this run and ``--seed`` draws 1 to 8 on the
+  development build's identical layout (same DEF) covered 390 of the 790
+  windows (49.4%, ``tests/metrics/drc_draws.py``), each draw passing with no
   marker outside the stock classes. The rest of the die has not been drawn.

@@ -77,7 +77,7 @@ specification's memory power ([IR report](doc/ir_report.rst)).
 | SLVT share | at most 35% of cells | lane 2.6%, top 5.7% (final netlists) | `make signoff`, run 21 |
 | lane utilization at start of placement | 54% | 54.1% | `make signoff`, run 21 |
 | outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 21 |
-| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: top 5 draws covering 333 of 790 windows (42.2%) of revision 5's layout; lane 17 draws covering 93 of 110 (84.5%) of its layout, unchanged since release 1.3 | sign-off `drc` in run 21 and `--seed` draws 1 to 4 on the same layout ([run record](runs/018_release.rst)); the lane's draws in runs 15 and 17 |
+| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: top 9 draws covering 390 of 790 windows (49.4%) of revision 5's layout; lane 17 draws covering 93 of 110 (84.5%) of its layout, unchanged since release 1.3 | sign-off `drc` in run 21 and `--seed` draws 1 to 8 on the same layout ([run record](runs/018_release.rst)); the lane's draws in runs 15 and 17 |
 | cells | about 116,000 placed instances | 134,743 placed (top 77,015 and four lanes of 14,432, without taps, fill and decap, spare cells included); synthesis: lane 11,288, top 46,945 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 21, `make unit-sizes`, `flow/lib/spares.tcl` |
 | scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 21 |
 | hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files, with a MANIFEST of the commit, without local changes; the top has a Liberty view for each mode and corner | `make handoff`, run 21 |
@@ -98,8 +98,8 @@ Open, each in [runs/018](runs/018_release.rst), [runs/017](runs/017_release.rst)
   delay arcs with and without the constraints' derates, while its check
   arcs carry them; release 1.6's layout read back within -36.6 ps and
   release 1.4's within -15.0 ps.
-- Sign-off's DRC on revision 5's top has covered 42.2% of its windows in
-  five draws, with no marker outside the stock classes. The lane's layout
+- Sign-off's DRC on revision 5's top has covered 49.4% of its windows in
+  nine draws, with no marker outside the stock classes. The lane's layout
   is release 1.3's (same DEF), whose 17 draws covered 84.5% of its windows.
   The rest of each die has not been drawn.
 - Top IR drop on sign-off's power. With each memory at its Liberty power
