@@ -71,11 +71,14 @@ EQUIV_SCAN_PORTS := scan_out
 all: $(foreach level,$(LEVELS),$(level)-place)
 
 # Stage keys: a hash of what the stage reads, rewritten only when it changes,
-# so that a fresh checkout with an old build/ redoes nothing
+# so that a fresh checkout with an old build/ redoes nothing. Side-by-side
+# make runs (the CI steps) may write one key at once, so each writes its own
+# temporary file and renames it into place.
 define write_key
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$$(mktemp $@.new.XXXXXX) && \
+	{ echo '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 rtl_files = $$(sed -e 's:/[/].*::' -e 's/\#.*//' $($(1).files))
