@@ -37,6 +37,29 @@ UNJUDGED = {
                   ("scan_out*", "out", "setup", ("func", "mbist"))],
     "rsc_lane": [],
 }
+# A view marks with behind_joint_inputs the outputs whose paths pass a gate
+# with two inputs on one net. The layout tool's timer lets such inputs switch
+# together, which speeds the gate, and the view's early arcs there are a bound
+# over every arrival of the two inputs, not the path's own delay (13 to 16 ps
+# on an OA332 at SS whose A2 and A3 share a net). Hold at these pins may read
+# worse than the netlist: that gap is listed with its range, not judged. A
+# better reading is judged as at every other port.
+JOINT_ATTRIBUTE = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{|^\s*behind_joint_inputs\s*:\s*true\s*;', re.M)
+
+
+def joint_pins(path):
+    pins = set()
+    current = None
+    for match in JOINT_ATTRIBUTE.finditer(path.read_text()):
+        if match.group(1):
+            current = match.group(1)
+        elif current is None:
+            fail(f"{path}: behind_joint_inputs outside a pin")
+        else:
+            pins.add(current)
+    return pins
+
+
 # Modes with a timing view of their own, LEVEL_MODE_CORNER.lib; the other modes
 # read LEVEL_CORNER.lib
 VIEW_MODES = {"mirid_rsc": ["shift", "mbist"], "rsc_lane": []}
@@ -74,10 +97,14 @@ def write_wrapper(level, netlist, path):
                     + f"\n  {level} u_block ({connections});\nendmodule\n")
 
 
+def view_name(level, corner, mode):
+    return f"{level}_{mode}_{corner}.lib" if mode in VIEW_MODES[level] else f"{level}_{corner}.lib"
+
+
 def run_session(args, wrapper, side, corner, mode):
     out = args.out / f"{args.level}_{side}_{corner}_{mode}.csv"
     log = out.with_suffix(".log")
-    view = f"{args.level}_{mode}_{corner}.lib" if mode in VIEW_MODES[args.level] else f"{args.level}_{corner}.lib"
+    view = view_name(args.level, corner, mode)
     env = dict(os.environ, READBACK_LEVEL=args.level, READBACK_SIDE=side, READBACK_CORNER=corner,
                READBACK_MODE=mode, READBACK_VIEWS=str(args.views), READBACK_VIEW_LIB=str(args.views / view), READBACK_WRAPPER=str(wrapper),
                READBACK_OUT=str(out))
@@ -172,11 +199,15 @@ for side, corner, mode in sessions:
 if tables["netlist"].keys() != tables["view"].keys():
     fail("the two sides timed different ports")
 
+joint = {(corner, mode): joint_pins(args.views / view_name(args.level, corner, mode))
+         for corner in args.corners for mode in args.modes}
+
 # Worst slack of each group by way, check, corner, mode and clock, and each port's gap
 worst = {}
 misses = []
 extra = []
 unjudged = []
+joint_hold = []
 gaps = []
 for key, netlist in tables["netlist"].items():
     corner, mode, clock, port, way, check = key
@@ -195,6 +226,8 @@ for key, netlist in tables["netlist"].items():
     elif view is not None and any(fnmatchcase(port, name) and way == side and check == kind and mode in modes
                                   for name, side, kind, modes in UNJUDGED[args.level]):
         unjudged.append(view - netlist)
+    elif view is not None and check == "hold" and view < netlist and port in joint[(corner, mode)]:
+        joint_hold.append((view - netlist, port, corner, mode))
     elif view is not None:
         gaps.append((view - netlist, port, way, check, corner, mode, clock))
 
@@ -256,6 +289,11 @@ if len(misses) > 10:
 if unjudged:
     print(f"{len(unjudged)} port slacks bounded without clock latency are not judged; their gap runs from "
           f"{min(unjudged):.1f} to {max(unjudged):.1f} ps")
+if joint_hold:
+    worst_joint = min(joint_hold)
+    print(f"{len(joint_hold)} hold slacks at {len({item[1] for item in joint_hold})} outputs behind joint inputs read "
+          f"worse in the view and are not judged; their gap runs from {worst_joint[0]:.1f} to "
+          f"{max(joint_hold)[0]:.1f} ps (worst {worst_joint[1]} {worst_joint[2]} {worst_joint[3]})")
 if extra:
     print(f"{len(extra)} port slacks are timed in the view alone, on paths that the mode turns off in the netlist")
 if better or worse or misses:
