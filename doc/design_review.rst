@@ -344,8 +344,13 @@ specification.
        side, whose timer passes no edge through a clock gate whose test
        enable is held at 1; it now frees those enables. ``make
        views-readback`` is a step of ``make signoff`` with those bounds,
-       and fails on release 1.0's and 1.1's views.
-     - ``make views-readback``, runs 13 and 14
+       and fails on release 1.0's and 1.1's views. The top's
+       ``ahb_hrdata`` outputs later read up to 21.9 ps worse in hold
+       (run 21): the views mark them ``behind_joint_inputs``, since
+       the layout tool's timer lets two inputs on one net switch together
+       and bounds their early arcs for it. Those gaps are listed and judged
+       only for reading better.
+     - ``make views-readback``, runs 13, 14 and 22
    * - G6
      - Neither builder fault (the OPEN frame's wait dropped in whole, or for
        the close of its own group number) is caught by the directed step of

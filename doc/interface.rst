@@ -780,7 +780,7 @@ flow of minimum segments at line rate is taken whole after any earlier load
      - 0x52534304
      - 0x3A3C5001
    * - 5
-     - 1.7
+     - 1.7 and 1.8
      - 0x52534305
      - 0x4A3C5001
 

@@ -440,3 +440,25 @@ FF. Hold, overflow and DRC are not judged before the clock tree and routing.
      - 0
      - 12,302 (routed cells, sign-off)
      - `Release 1.7 <018_release.rst>`_
+   * - 22
+     - ba0431f
+     - rsc_lane
+     - release: make signoff from a clean checkout and an empty build, PASS (same layout as run 21)
+     - +98.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,466 (routed cells, sign-off)
+     - `Release 1.8 <019_release.rst>`_
+   * - 22
+     - ba0431f
+     - mirid_rsc
+     - release: make signoff from a clean checkout and an empty build, PASS (same layout as run 21; every own check passes)
+     - +34.7
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 12,302 (routed cells, sign-off)
+     - `Release 1.8 <019_release.rst>`_
