@@ -117,10 +117,23 @@ the lane (development build, same layout); sign-off reads +4.5 and
 DRC
 ---
 
-Sign-off's ``drc`` in this run drew the same 158 of the 790 windows as run
-21's, with no marker outside the stock classes. Further ``--seed`` draws
-on the development build's identical layout are in the next section of
-this record once they end.
+Sign-off's ``drc`` in this run drew 158 of the 790 windows. Sign-off's ``drc`` with ``--seed`` 1 to 18 (``signoff run
+signoff/mirid_rsc.toml --only drc --seed N -j 3``, four at a time) ran on
+the development build, whose final DEF is this run's. Every draw passed
+with no marker outside the stock classes, and together the 19 draws cover
+497 of the 790 windows (``tests/metrics/drc_draws.py``; its 19 rows of
+draws are condensed into one here):
+
+.. code-block:: text
+
+   draw                                     status  windows violations  rules failed
+   (run 22 and seeds 1 to 18)               pass        158          0  -   (each of 19)
+   layout (final DEF, sha256): 5da40bf7110be8b5
+   windows covered together: 497 of 790 (62.9% of the die)
+
+Seeds 1 to 8 with this run's draw give 390 windows, as seeds 1 to 8 gave
+with run 21's draw on the same layout. Each draw took 29 to
+37 minutes.
 
 Not run or not met
 ------------------
@@ -128,5 +141,6 @@ Not run or not met
 - ``make mirid_rsc-eq-place`` was not run again; on release 1.7's
   development build it ended inconclusive after its 1,800 s budget.
   Sign-off's ``equiv`` and ``rtl`` prove the final netlist.
-- DRC has not been drawn over the whole die, as above.
+- DRC has not been drawn over the whole die: 293 of the 790 windows of the
+  top are in no draw.
 - The lane's tick-wrap mutant survives, as in every release.

@@ -89,18 +89,18 @@ specification's memory power ([IR report](doc/ir_report.rst)).
 | SLVT share | at most 35% of cells | lane 2.6%, top 5.7% (final netlists) | `make signoff`, run 22 |
 | lane utilization at start of placement | 54% | 54.1% | `make signoff`, run 22 |
 | outline | 8:1 strip, channels at most 12 um | 781.92 x 97.74 um (76,425 um2, 8.0:1); lane 214.65 x 42.12 um (9,041 um2); center 328.64 um; channels 10.8 um | sign-off goals, run 22 |
-| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: top 9 draws covering 390 of 790 windows (49.4%) of revision 5's layout; lane 17 draws covering 93 of 110 (84.5%) of its layout, unchanged since release 1.3 | sign-off `drc` in run 21 and `--seed` draws 1 to 8 on the same layout ([run record](runs/018_release.rst)); the lane's draws in runs 15 and 17 |
+| DRC | the deck's rules, stock classes apart | no marker outside the stock classes in any draw: top 19 draws covering 497 of 790 windows (62.9%) of revision 5's layout; lane 17 draws covering 93 of 110 (84.5%) of its layout, unchanged since release 1.3 | sign-off `drc` in run 22 and `--seed` draws 1 to 18 on the same layout ([run record](runs/019_release.rst)); the lane's draws in runs 15 and 17 |
 | cells | about 116,000 placed instances | 134,743 placed (top 77,015 and four lanes of 14,432, without taps, fill and decap, spare cells included); synthesis: lane 11,288, top 46,945 of its own. Spare cells apart from these, 13 a group: lane 143 in 11 groups (merger 5, aging scanner 3, metadata queue, verdict output and BIST 1 each), top 702 in 54 groups (register block 6, counters 4, TAP 4, BIST control 2, walker 13, builder 14, distributor 4, link blocks 3 each, staging 1), 1,274 with four lanes ([specification](doc/spec.rst)) | sign-off run 22, `make unit-sizes`, `flow/lib/spares.tcl` |
 | scan, four-state reset, BIST | every chain flushes; no unknown control output; BIST of 44 macros finds an injected fault | 4 lane chains and 24 top chains flush; pass; 45 runs pass; the benches' BIST runs fail in a named macro | `make signoff` and sign-off, run 22 |
 | hand-off | GDS, LEF, Liberty, netlists, SPEF, SDC, scan description, IR figures | `build/handoff`, 34 files, with a MANIFEST of the commit, without local changes; the top has a Liberty view for each mode and corner | `make handoff`, run 22 |
 | timing views against their netlists | (own target) at every port, corner and mode at most 5 ps better and 20 ps worse, with the clock propagated | met: top within -9.6 and +0.8 ps at 24,945 port slacks, lane within -5.6 and +0.3 ps at 12,690. Listed, not judged: 171 port slacks bounded without clock latency, and 255 hold slacks at the 32 `ahb_hrdata` outputs behind joint inputs, where the views read up to 21.9 ps worse (pessimistic; at least 254 ps of hold slack left) | `make views-readback` in `make signoff`, run 22 |
 
-CI (`make test`) passed all eight steps in 9 min 37 s on a clean clone of
-commit 6d3fec5, the stage-key change, with an empty HOME and
-`CI_JOBS=2 THREADS=3` (release 1.4's figure, alone on the machine with the
-defaults, was 9 min 14 s). The top bench (577 s) and the lane bench (239 s)
-are the longest steps. Later commits change the views' read-back, which CI
-does not run, documents and run records.
+CI (`make test`) passed all eight steps in 8 min 43 s on a clean clone of
+commit 5c6431c (release 1.8 with its record) with an empty HOME and
+`CI_JOBS=2 THREADS=3`, beside other runs (release 1.4's figure, alone on
+the machine with the defaults, was 9 min 14 s). The top bench (523 s) and
+the lane bench (204 s) are the longest steps. Release 1.7's CI run had failed on
+two make runs writing one stage key at once, which commit 6d3fec5 mended.
 
 Open, each in [runs/019](runs/019_release.rst), [runs/018](runs/018_release.rst), [runs/017](runs/017_release.rst), [runs/016](runs/016_release.rst), [runs/015](runs/015_release.rst), [runs/014](runs/014_release.rst), [runs/013](runs/013_release.rst), [runs/012](runs/012_release.rst), [runs/011](runs/011_release.rst) or [runs/010](runs/010_release.rst):
 
@@ -110,8 +110,8 @@ Open, each in [runs/019](runs/019_release.rst), [runs/018](runs/018_release.rst)
   does not judge them. Sign-off's timer does not let inputs switch
   together; hold inside the top is met in both timers (+4.5 ps in
   sign-off, +8.1 ps in the layout tool's report after routing).
-- Sign-off's DRC on revision 5's top has covered 49.4% of its windows in
-  nine draws, with no marker outside the stock classes. The lane's layout
+- Sign-off's DRC on revision 5's top has covered 62.9% of its windows in
+  19 draws, with no marker outside the stock classes. The lane's layout
   is release 1.3's (same DEF), whose 17 draws covered 84.5% of its windows.
   The rest of each die has not been drawn.
 - Top IR drop on sign-off's power. With each memory at its Liberty power
